@@ -1,0 +1,528 @@
+.. ===========================================================================
+.. interface.rst    Ports, registers and ordering rules of the cache
+.. ===========================================================================
+
+=====================================
+Macro-op cache: interface specification
+=====================================
+
+1 Overview
+==========
+
+``macro_op_cache`` caches decoded 32-byte fetch windows as fused 64-bit
+macro-ops, cracks them into 128-bit micro-ops and queues them for rename. This
+document gives what is seen at the ports and the AHB-Lite registers, fully
+enough to verify the block from. The pipeline, storage and floorplan that
+produce this behaviour are in the design specification.
+
+All core-side signals are sampled on the rising edge of ``clk``. A transfer on
+a valid/ready interface takes place in a cycle in which both are high at the
+rising edge that ends the cycle. Cycles are numbered from the one in which a
+window is accepted (cycle 1).
+
+2 Ports
+=======
+
+2.1 Clocks, resets and test
+---------------------------
+
+The following table lists the clock, reset and test ports.
+
+=================  ====  =====  =================================================
+Port               Dir   Width  Description
+=================  ====  =====  =================================================
+``clk``            in    1      Core clock, 1.10 GHz
+``hclk``           in    1      AHB-Lite fabric clock, 400 MHz, asynchronous
+``rst_n``          in    1      Core reset, active low, asynchronous at the pin
+``ahb_hresetn``    in    1      Fabric reset, active low, synchronous to ``hclk``
+``scan_en``        in    1      Scan shift enable, 0 in functional mode
+``scan_in``        in    29     Scan chain inputs (chains 0 to 27 core, 28 fabric)
+``scan_out``       out   29     Scan chain outputs
+=================  ====  =====  =================================================
+
+2.2 Fetch (north)
+-----------------
+
+A fetch window is looked up by its entry address and thread. The address
+carries bit 55, which selects the upper (kernel) or lower (user) half of the
+Armv9 virtual address space, so the two halves never alias.
+
+=====================  ====  =====  =============================================
+Port                   Dir   Width  Description
+=====================  ====  =====  =============================================
+``fetch_valid``        in    1      A window is presented
+``fetch_vaddr``        in    46     Entry address, virtual address bits [47:2]
+``fetch_upper``        in    1      Virtual address bit 55
+``fetch_thread``       in    1      Hardware thread, 0 or 1
+``fetch_ready``        out   1      Registered; the window is accepted when high
+``fetch_hit``          out   1      Registered; one-cycle response, window hit
+``fetch_miss``         out   1      Registered; one-cycle response, window missed
+=====================  ====  =====  =============================================
+
+2.3 Fill (west)
+---------------
+
+The decoder fills the cache with decoded windows, up to eight macro-ops a
+beat. Beats of one window follow each other on the interface; the window ends
+with the beat that has ``fill_last`` set.
+
+=======================  ====  =====  ===========================================
+Port                     Dir   Width  Description
+=======================  ====  =====  ===========================================
+``fill_valid``           in    1      A beat is presented
+``fill_vaddr``           in    46     Entry address [47:2] of the window
+``fill_upper``           in    1      Virtual address bit 55 of the window
+``fill_thread``          in    1      Thread of the window
+``fill_count``           in    4      Macro-ops in this beat, 0 to 8
+``fill_mop``             in    512    Macro-op ``j`` in bits [64j+63:64j], j < count
+``fill_last``            in    1      Last beat of the window
+``fill_uncacheable``     in    1      The window must not be cached
+``fill_ready``           out   1      Registered; the beat is accepted when high
+=======================  ====  =====  ===========================================
+
+2.4 Flush (east)
+----------------
+
+The following table lists the flush ports.
+
+=======================  ====  =====  ===========================================
+Port                     Dir   Width  Description
+=======================  ====  =====  ===========================================
+``flush_valid``          in    1      Flush the thread's windows, one-cycle pulse
+``flush_thread``         in    1      Thread to flush
+``flush_invalidate``     in    1      Also invalidate the whole cache
+=======================  ====  =====  ===========================================
+
+2.5 Rename (east)
+-----------------
+
+Eight micro-op slots are presented to rename each cycle. Slot 0 is the oldest.
+
+=======================  ====  =====  ===========================================
+Port                     Dir   Width  Description
+=======================  ====  =====  ===========================================
+``rename_valid``         out   8      Registered; slot ``k`` holds a micro-op
+``rename_uop``           out   1024   Registered; slot ``k`` in bits [128k+127:128k]
+``rename_ready``         in    1      Rename takes every presented slot
+=======================  ====  =====  ===========================================
+
+2.6 Pass-through (south to north)
+---------------------------------
+
+The 560-bit L2-to-instruction-cache fill bus passes through two register
+stages.
+
+=========================  ====  =====  =========================================
+Port                       Dir   Width  Description
+=========================  ====  =====  =========================================
+``l2fill_in_valid``        in    1      A beat enters from the south
+``l2fill_in_data``         in    559    Beat payload
+``l2fill_out_valid``       out   1      Registered; the beat leaves to the north
+``l2fill_out_data``        out   559    Registered; payload, two cycles later
+=========================  ====  =====  =========================================
+
+2.7 AHB-Lite (south)
+--------------------
+
+The subordinate has 32-bit data and a 12-bit address and is clocked by
+``hclk``.
+
+=======================  ====  =====  ===========================================
+Port                     Dir   Width  Description
+=======================  ====  =====  ===========================================
+``ahb_hsel``             in    1      Subordinate select
+``ahb_haddr``            in    12     Byte address
+``ahb_htrans``           in    2      Transfer type; NONSEQ and SEQ start a transfer
+``ahb_hwrite``           in    1      Write
+``ahb_hsize``            in    3      Size; every access is taken as a word
+``ahb_hwdata``           in    32     Write data, in the data phase
+``ahb_hready``           in    1      Previous transfer has ended
+``ahb_hreadyout``        out   1      Transfer done
+``ahb_hresp``            out   1      ERROR response
+``ahb_hrdata``           out   32     Read data
+=======================  ====  =====  ===========================================
+
+3 Formats
+=========
+
+3.1 Macro-op
+------------
+
+A macro-op is 64 bits wide. The fields are as follows.
+
+=======  ==========  ==============================================================
+Bits     Field       Meaning
+=======  ==========  ==============================================================
+63:56    opcode      Operation
+55       crack       1: the macro-op gives two micro-ops
+54       fused       1: the macro-op fuses two instructions
+53:51    offset      Instruction address bits [4:2] of its first instruction
+50:45    dst         Destination register
+44:39    src0        First source register
+38:33    src1        Second source register
+32:27    src2        Third source register
+26:0     immediate   Signed immediate
+=======  ==========  ==============================================================
+
+3.2 Micro-op
+------------
+
+A micro-op is 128 bits wide. Register fields are seven bits wide. Codes 0 to
+63 are the architectural registers, 64 to 71 are the crack temporaries and
+127 means no register.
+
+=======  ==========  ==============================================================
+Bits     Field       Meaning
+=======  ==========  ==============================================================
+127:120  opcode      The macro-op's opcode
+119      part        0: first (or only) micro-op, 1: second micro-op of a crack
+118      cracked     The macro-op gave two micro-ops
+117      fused       The macro-op's fused flag
+116      end         Last micro-op of the window
+115      thread      Thread of the window
+114      upper       Virtual address bit 55 of the window
+113:111  offset      The macro-op's offset field
+110:65   window      Entry address [47:2] of the window
+64:58    dst         Destination register
+57:51    src0        First source register
+50:44    src1        Second source register
+43:37    src2        Third source register
+36:0     immediate   Immediate, sign-extended from 27 bits
+=======  ==========  ==============================================================
+
+3.3 Cracking
+------------
+
+Macro-op ``i`` of a window (``i`` from 0) gives micro-ops as follows, where
+``T`` is register 64 + ``i`` and ``sx`` is the sign-extended immediate.
+
+=========  =====  =========  =====  =====  =====  =====  =========
+crack      part   dst        src0   src1   src2   imm    cracked
+=========  =====  =========  =====  =====  =====  =====  =========
+0          0      dst        src0   src1   src2   sx     0
+1          0      ``T``      src0   127    127    sx     1
+1          1      dst        ``T``  src1   src2   0      1
+=========  =====  =========  =====  =====  =====  =====  =========
+
+A six-bit register field is widened with a leading 0. The micro-ops of a
+window are, in order, those of macro-op 0, then macro-op 1, and so on: up to
+16. The ``end`` bit is set on the last of them only.
+
+4 Lookup
+========
+
+4.1 Handshake and response
+--------------------------
+
+A window is accepted in a cycle in which ``fetch_valid`` and ``fetch_ready``
+are high. Every accepted window that is not removed by a flush gets exactly
+one response, a one-cycle pulse of ``fetch_hit`` or ``fetch_miss``. Responses
+come in the order of acceptance, at the earliest in cycle 3 (the compare is
+in cycle 2 and its result is registered). ``fetch_hit`` and ``fetch_miss`` are
+never high together.
+
+``fetch_ready`` is registered. It is low in reset, during the reset walk and
+the invalidate walk, until the first copy of the configuration has reached
+the core after a core reset, and while admission is stopped for a
+maintenance access or by the hold. The hold lowers it one cycle after it is
+raised, so one more window can be accepted. That window waits in the skid
+register and is not lost.
+
+4.2 Hit, miss and cancelled windows
+-----------------------------------
+
+A window hits when ``CTRL.ENABLE`` is 1 and one way of set ``vaddr[10:5]``
+holds a valid head line whose address bits [47:11], bit 55, entry offset
+[4:2] and thread equal the window's. A window is never partly hit.
+
+A window misses otherwise. A miss of thread ``T`` makes the miss
+outstanding for ``T``. Every later window of ``T`` that is accepted while the
+miss is outstanding is cancelled: it gets a ``fetch_miss`` response, writes
+nothing and changes no replacement state. This keeps a younger hit from
+overtaking the missed window, whose micro-ops come from the decoder.
+
+The outstanding miss of ``T`` ends in the cycle in which a fill beat of
+thread ``T`` with ``fill_last`` set is accepted, or a flush of ``T`` is
+sampled. A window of ``T`` accepted in that same cycle is still cancelled.
+The miss becomes outstanding only once the missed window has been compared,
+so a fill of ``T`` that ends before the miss response has been given does not
+end it. A decoder that fills a window only after seeing its miss, as
+decoders do, meets this rule without further care.
+
+4.3 Output to rename
+--------------------
+
+A hit window's micro-ops enter the queue in order, behind those of every
+window hit before it. Micro-ops of the two threads are interleaved in the
+order in which their windows were accepted.
+
+The queue presents its oldest entries in slots 0 to 7. ``rename_valid[k]``
+is high when slot ``k`` holds a micro-op. When ``rename_ready`` is high every
+presented slot is taken, including slots whose micro-op was removed by a
+flush (``rename_valid[k]`` low). ``rename_uop`` is unspecified in a slot whose
+``rename_valid`` bit is low.
+
+A micro-op written into the queue at the end of cycle ``W`` is presented from
+cycle ``W + 2`` at the earliest. The hit latency of a window is ``W`` with
+the acceptance cycle counted as cycle 1, ``W`` being the cycle at whose end
+its last micro-op is written. With no window ahead in the pipeline, rename
+ready and the queue empty, the hit latency is
+
+* 6 for a window of up to eight micro-ops whose crack mask was predicted,
+* 7 for a window of more than eight micro-ops, or one that was mispredicted,
+* 8 for a mispredicted window of more than eight micro-ops.
+
+Each cycle of hold raised by a window ahead adds one cycle. On the ports the
+latency is the first cycle in which the window's last micro-op is presented,
+less the acceptance cycle, less one.
+
+4.4 Throughput
+--------------
+
+With rename always ready and no miss, mispredict or maintenance access, the
+block accepts one window per cycle and delivers up to eight micro-ops per
+cycle, one per lane. A window of more than eight micro-ops costs one extra
+cycle, and a mispredicted window one or two.
+
+5 Fill
+======
+
+5.1 Assembly
+------------
+
+A window is assembled from one or more beats. Its address, thread and
+upper bit are those of its first beat. Its macro-ops are those of all its
+beats, in order. It is uncacheable if any beat has ``fill_uncacheable`` set.
+
+An assembled window is dropped, with no effect on the cache, when it has no
+macro-op or more than eight, is uncacheable, when ``CTRL.ENABLE`` is 0, when
+the set already holds a valid head line of the same window, or when the
+eligible ways (5.2) are too few. Otherwise it is written: one line for up to
+four macro-ops, two lines (macro-ops 0 to 3 and 4 to 7) in two ways of its
+set for five to eight.
+
+``fill_ready`` is low in reset and during either walk, and while an assembled
+window waits for its two macro cycles.
+
+5.2 Victims and eviction
+------------------------
+
+A way is eligible when it is not locked by ``WAY_LOCK`` and, if it holds a
+valid line of a two-line window, the other line's way is not locked either.
+Replacement is tree pseudo-LRU with seven bits per set:
+
+* node 0 chooses between ways 0 to 3 (bit 0) and 4 to 7 (bit 1); node 1
+  between ways 0-1 and 2-3; node 2 between 4-5 and 6-7; nodes 3 to 6 between
+  the two ways of pairs 0-1, 2-3, 4-5 and 6-7,
+* a node's bit names the side to replace next (0: lower ways),
+* touching a way sets every node on its path to point away from it.
+
+The first victim is the lowest-numbered eligible way that holds no valid
+line, or else the way found by walking the tree from node 0, taking the side
+that the bit names unless that side has no eligible way. For a two-line
+window the first victim is touched and the second victim is found in the
+same way with the first excluded. The head line goes into the first victim.
+
+Each valid line that a victim held is evicted with its window: the other
+line of that window is written with state 0 (invalid). Then the new window's
+lines are written and touched, head first. Its predictor mask is cleared.
+
+A hit touches the head way and then, for a two-line window, the second way.
+
+5.3 Order against lookups
+-------------------------
+
+A fill takes effect on the cache after every window accepted up to and
+including the cycle in which its last beat is accepted, and before every
+window accepted later. The block stops admission after the last beat until
+the write is done; this costs up to six lookup cycles a fill.
+
+6 Flush
+=======
+
+A flush sampled in cycle ``n`` (``flush_valid`` high) removes every window of
+``flush_thread`` accepted up to and including cycle ``n``, wherever it is: in
+the pipeline, the skid register, a held tag read, a second dispatch beat or a
+replay, and in the queue. Windows of the other thread are kept. From cycle
+``n + 1`` no removed window gets a response and no removed micro-op is
+presented; removed micro-ops in the queue become empty slots, which rename
+takes with ``rename_valid`` low. Micro-ops presented in cycle ``n`` and taken
+with ``rename_ready`` in cycle ``n`` are transferred; rename applies the same
+flush to them. The flush also ends an outstanding miss of the thread.
+
+With ``flush_invalidate`` high, the flush also
+
+* discards the window being assembled or waiting in the fill packer, of
+  either thread, and every later beat up to and including the one that ends
+  that window,
+* invalidates every line of the cache by writing state 0 in every way of all
+  64 sets (the invalidate walk, 64 cycles),
+* holds ``fetch_ready`` and ``fill_ready`` low from cycle ``n + 1`` until the
+  walk has ended.
+
+Windows of the other thread accepted up to cycle ``n`` are looked up before
+the walk starts. A flush sampled during a walk removes windows as above; an
+invalidate during the invalidate walk restarts it.
+
+7 Predictor
+===========
+
+Each set and way has an eight-bit crack mask, one bit a macro-op. The mask of
+a hit window's head way predicts which macro-ops crack. A misprediction costs
+latency only: the micro-ops written are always correct. A mismatch writes the
+actual mask; a fill clears the mask of the head way it writes; ``PRED_RESET``
+and a core reset clear all 512. The predictor is not visible at the ports
+except through latency.
+
+8 AHB-Lite registers
+====================
+
+8.1 Transfers
+-------------
+
+A transfer starts in an address phase with ``ahb_hsel``, ``ahb_hready`` and
+``ahb_htrans[1]`` high. Every transfer takes one data phase with
+``ahb_hreadyout`` high and an OKAY response, except the ERROR case of 8.3,
+which takes the usual two cycles. Offsets not listed read 0 and ignore
+writes. Every access is taken as a 32-bit word.
+
+8.2 Register map
+----------------
+
+The registers are as follows.
+
+======  ==============  ====  =======  ============================================
+Offset  Register        Type  Reset    Fields
+======  ==============  ====  =======  ============================================
+0x000   ``CTRL``        RW    0x1      [0] ENABLE. 0: every lookup misses, fills are dropped
+0x004   ``WAY_LOCK``    RW    0x0      [7:0] a set bit keeps that way from replacement
+0x008   ``PRED_RESET``  RW1   0x0      [0] write 1 to clear the predictor; reads 1 until done
+0x010   ``DBG_ADDR``    RW    0x0      [13:12] array, [11:9] way, [8:3] set, [2:0] word
+0x014   ``DBG_STATUS``  RO    0x0      [0] busy, [1] done, [2] error
+0x018   ``DBG_DATA``    RO    0x0      [31:0] the word read
+======  ==============  ====  =======  ============================================
+
+Array 0 is the tag macro, 1 the metadata macro and 2 the data macro of the
+way. For the tag and metadata arrays the word field is ignored and the macro
+word is returned with zeros above it. For data, word ``w`` is bits
+[32w+31:32w] of the line. Array 3 returns 0 with DBG_STATUS.done set.
+
+8.3 Debug reads
+---------------
+
+A write to ``DBG_ADDR`` stores the address, clears done and error, sets busy
+and sends a read to the core. The core performs it as a maintenance access,
+so it waits for any walk and for the hold to end. When the word returns it is
+in ``DBG_DATA``, busy is cleared and done is set. A write to ``DBG_ADDR``
+while busy is ignored and completes OKAY.
+
+While the core is in reset or in its reset walk, as the fabric sees it
+through its synchronizer, a write to ``DBG_ADDR`` gets an ERROR response,
+changes nothing but sets DBG_STATUS.error, and starts no read. A read in
+flight when the core enters reset ends with busy clear and error set.
+
+8.4 Configuration and crossings
+-------------------------------
+
+``CTRL`` and ``WAY_LOCK`` live in the fabric domain. Their values are sent to
+the core whenever they change, after a fabric reset, and again when the fabric
+sees the core leave reset. An AHB write never waits for the core. With no
+other command in flight, a write takes effect in the core within eight
+``hclk`` cycles after its data phase. Configuration, predictor clear and debug
+read share one request/acknowledge handshake; a command waits while another
+is in flight, and a debug read can be in flight for as long as the core hold
+lasts.
+
+A fill whose victims are chosen while ``WAY_LOCK`` changes uses either the old
+or the new value; the order is free within the crossing time above.
+
+A ``PRED_RESET`` write while a clear is under way is merged with it. A
+predictor clear and a mismatch writing the same mask in one core cycle leave
+the mask cleared.
+
+8.5 Macro words
+---------------
+
+The debug read returns the raw words. The tag word is virtual address bits
+[38:11]. The metadata word is as follows.
+
+=======  ============  =============================================================
+Bits     Field         Meaning
+=======  ============  =============================================================
+20:12    address       Virtual address bits [47:39]
+11       upper         Virtual address bit 55
+10:8     offset        Entry offset, address bits [4:2]
+7        thread        Thread
+6:3      state         0 invalid; 1 to 8 head line with that many macro-ops;
+                       9 second line; 10 to 15 taken as invalid
+2:0      pointer       Head: the second line's way (count 5 to 8), else 0.
+                       Second line: its head's way
+=======  ============  =============================================================
+
+The second line carries the same address, upper, offset and thread fields as
+its head.
+
+9 Resets
+========
+
+9.1 Core reset alone
+--------------------
+
+``rst_n`` is synchronized to ``clk`` by two flops, so the core leaves reset
+two or three cycles after it rises. Core reset clears every control register
+of the core: pipeline valid bits, queue pointers and valid bits, outstanding
+misses, the fill packer, replacement state and the predictor. Payload
+registers qualified by a valid bit are not reset. When the core leaves reset
+it walks all 64 sets and writes state 0 into every metadata macro (64 cycles).
+
+``fetch_ready``, ``fill_ready`` and ``rename_valid`` are low from the core
+reset until the walk has ended and the first copy of the configuration has
+arrived. Accesses in the first cycle after that are served normally. The
+pass-through drops beats while the core is in reset; ``l2fill_out_valid`` is
+low until two cycles after the first beat entered after reset. The flush
+ports are ignored in reset.
+
+AHB register writes are accepted with no wait during a core reset, and are
+sent once the core is ready again. A debug read is refused (8.3).
+
+9.2 Fabric reset alone
+----------------------
+
+``ahb_hresetn`` is synchronous to ``hclk``; the subordinate leaves reset on
+the same edge as the manager. It returns ``CTRL``, ``WAY_LOCK``,
+``DBG_ADDR``, ``DBG_STATUS`` and ``DBG_DATA`` to their reset values, abandons
+any command in flight, and sends the reset configuration to the core once the
+handshake is idle. An AHB transfer in the first cycle after the reset ends
+is served normally. Lookups, fills and rename continue; the core keeps its
+previous configuration until the new copy arrives. While ``ahb_hresetn`` is
+low ``ahb_hreadyout`` is high and no transfer is accepted.
+
+10 Requests that meet
+=====================
+
+The following table gives the outcome wherever requests meet on one address
+or resource.
+
+===================================================  ===========================================================
+Case                                                 Outcome
+===================================================  ===========================================================
+Lookup, fill, debug read and walk on the macros      One at a time. Maintenance accesses run only with no hold,
+                                                     no window in the skid register, the tag read or stages 2
+                                                     and 3, and admission stopped. Walks come first, then
+                                                     fills, then debug reads.
+Hit and fill in one set                              The fill is ordered by 5.3; the hit's touch happens first
+                                                     if it was accepted no later than the fill's last beat.
+Fill of a window already in its set                  Dropped; replacement state unchanged.
+Flush against a replay or a second beat              The window is removed (section 6); the hold ends.
+Flush against the skid register or a held tag read   The window is removed if of the flushed thread.
+Flush in the cycle a window is accepted              The window is removed.
+Training, fill clear and PRED_RESET on one mask      Applied in the order fill clear, training, PRED_RESET;
+                                                     the last wins within a cycle.
+WAY_LOCK changed during a fill                       Old or new value (8.4).
+flush_invalidate during a fill                       The waiting or partly assembled window is discarded (6).
+flush_invalidate during a walk                       The walk restarts at set 0.
+rename_ready against a flush                         Slots taken in cycle n are transferred (6).
+Miss and a hit of the same thread behind it          The younger window is cancelled (4.2).
+Core reset during an AHB debug read                  Read ends with error (8.3).
+Fabric reset during a command                        Command abandoned; the handshake returns to idle.
+===================================================  ===========================================================
