@@ -2,9 +2,9 @@
 .. interface.rst    Ports, registers and ordering rules of the cache
 .. ===========================================================================
 
-=====================================
+=======================================
 Macro-op cache: interface specification
-=====================================
+=======================================
 
 1 Overview
 ==========
@@ -235,19 +235,25 @@ A window hits when ``CTRL.ENABLE`` is 1 and one way of set ``vaddr[10:5]``
 holds a valid head line whose address bits [47:11], bit 55, entry offset
 [4:2] and thread equal the window's. A window is never partly hit.
 
-A window misses otherwise. A miss of thread ``T`` makes the miss
-outstanding for ``T``. Every later window of ``T`` that is accepted while the
-miss is outstanding is cancelled: it gets a ``fetch_miss`` response, writes
-nothing and changes no replacement state. This keeps a younger hit from
-overtaking the missed window, whose micro-ops come from the decoder.
+A window misses otherwise. A miss of thread ``T`` makes a miss outstanding
+for ``T`` from the cycle in which the missed window is compared, the cycle
+before its response. Every window of ``T`` accepted after the missed window
+is cancelled while the miss is outstanding, including windows accepted
+before the miss was found: it gets a ``fetch_miss`` response, writes nothing
+and changes no replacement state. A cancelled window's response is a miss
+like any other and keeps the miss outstanding. This keeps a younger hit
+from overtaking a window whose micro-ops come from the decoder.
 
 The outstanding miss of ``T`` ends in the cycle in which a fill beat of
 thread ``T`` with ``fill_last`` set is accepted, or a flush of ``T`` is
-sampled. A window of ``T`` accepted in that same cycle is still cancelled.
-The miss becomes outstanding only once the missed window has been compared,
-so a fill of ``T`` that ends before the miss response has been given does not
-end it. A decoder that fills a window only after seeing its miss, as
-decoders do, meets this rule without further care.
+sampled. A miss of ``T`` compared in that same cycle keeps it outstanding,
+unless the flush removes that window. A window of ``T`` accepted in that
+cycle, or earlier and still waiting in the skid register or the tag read,
+is still cancelled, and its miss makes the miss outstanding again. A fill
+therefore ends the outstanding miss only when no window of ``T`` accepted
+up to its last beat is compared in that cycle or later. A flush of ``T`` removes every
+such window and always ends it. A decoder that fills a window only after
+seeing its miss, as decoders do, meets this rule without further care.
 
 4.3 Output to rename
 --------------------
@@ -321,7 +327,9 @@ The first victim is the lowest-numbered eligible way that holds no valid
 line, or else the way found by walking the tree from node 0, taking the side
 that the bit names unless that side has no eligible way. For a two-line
 window the first victim is touched and the second victim is found in the
-same way with the first excluded. The head line goes into the first victim.
+same way with the first excluded. Both victims are chosen from the lines as
+they were before the fill, so a line that the first victim's eviction will
+invalidate still counts as valid. The head line goes into the first victim.
 
 Each valid line that a victim held is evicted with its window: the other
 line of that window is written with state 0 (invalid). Then the new window's

@@ -1,0 +1,184 @@
+.. ===========================================================================
+.. design_review.rst    Review findings and the runs that cover them
+.. ===========================================================================
+
+=============================
+Macro-op cache: design review
+=============================
+
+1 Review
+========
+
+The architecture plan, from which "Macro-op cache: design specification" was
+written, was reviewed before any design work by reviewers who had only the
+requirements and the plan. Each review hunted one class of fault across the
+whole design: ordinary operation, then limits, errors and mode changes, then
+budgets. Concrete cases were worked through the plan step by step and its
+budgets recomputed, and only faults shown by a failing case were kept.
+Findings raised more than once were merged, giving R1 to R9. The plan was
+fixed for each before design work began.
+
+Cases C1 to C6 were raised later by reading the fixed plan. Each was held
+for the plan in the same way, and its fix is part of the design
+specification and, where it shows at the ports, of "Macro-op cache:
+interface specification".
+
+Every finding has a fix, and none was left open. Bench runs are named by
+their test. The latency check of R2 runs on every hit of every bench run.
+
+2 Findings
+==========
+
+The findings, their fixes and the runs that cover them are as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 33 36 18
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - R1
+     - High
+     - A window of eight macro-ops with a stale mask (no crack predicted, one
+       actual) is steered in cycle 6, but the masks were compared only in
+       cycle 7. By then the crack register holds the next window, whose
+       slots are written as the replay, in cycle 9 or 10.
+     - Compare in cycle 5 and register the mismatch with the slots. A
+       mismatch clears the port enables, keeps the write pointer and raises
+       the hold, and the held window is replayed in cycles 7 and 8 with
+       selects from the actual mask.
+     - Bench run mispredict
+   * - R2
+     - High
+     - Back-to-back windows of ten micro-ops: every second beat holds the
+       window behind, and the third window reaches the queue in cycle 9 or
+       10. A first hit of ten micro-ops with no mask is written in cycle 9.
+     - With R1, a hit with no window ahead holding the pipeline is written
+       by cycle 6, 7 or 8. Each hold cycle raised by a window ahead adds
+       one, and the interface specification states the rule.
+     - Latency check in every bench run. Bench run workload prints the
+       largest hit latency
+   * - R3
+     - High
+     - A fill writes data way 5 of set 12 in the cycle in which an earlier
+       hit reads data way 5 of set 40. The macro has one port, so one access
+       is lost. A debug read collides the same way.
+     - Maintenance accesses (victim read, fill write, debug read, walk step)
+       run only with no hold and no window in stages 2 and 3, after
+       admission has stopped. Tightened by C3.
+     - Bench runs fill_evict and debug
+   * - R4
+     - High
+     - Under a hold, window A of set 6 waits in the compare stage while the
+       next tag read (set 7) or a victim read changes the macro outputs. A
+       then matches a line of the other set with equal tag bits.
+     - The hold also drops the chip enables of the tag, metadata and data
+       macros, so held windows keep their outputs. The skid window is read
+       when the hold falls. No maintenance access runs under a hold.
+     - Bench run hold_alias
+   * - R5
+     - High
+     - With rename stalled, an old-path window waits in the skid register.
+       A flush clears the stages and the queue but not the skid register,
+       and the window reaches rename after the flush.
+     - A flush removes every window accepted up to and including its cycle,
+       in every stage, the skid register and a held tag read. Per thread
+       since C5.
+     - Bench run flush
+   * - R6
+     - High
+     - ``WAY_LOCK`` = 0x0F and ``ENABLE`` = 0 are written, then the core
+       alone is reset. Its copies return to 0 and 1 while the registers
+       still read 0x0F and 0, and nothing sends them again. Writes during a
+       long core reset stall the bus or are lost.
+     - ``CTRL`` and ``WAY_LOCK`` live on the fabric side and are sent on
+       every change and again when the core leaves reset. AHB writes never
+       wait. ``fetch_ready`` and ``fill_ready`` stay low until the walk ends
+       and the first copy arrives.
+     - Bench run core_reset
+   * - R7
+     - Medium
+     - ``ahb_hresetn`` through a two-flop synchronizer keeps the registers
+       in reset for two ``hclk`` edges after the manager has left it. A
+       write in the first cycle after reset completes OKAY and is lost.
+     - ``ahb_hresetn`` is a synchronous input timed in the AHB budget. Only
+       the core's reset state is synchronized into ``hclk``.
+     - Bench run fabric_reset
+   * - R8
+     - Medium
+     - With one predictor mask a set, two threads in the same loop, or one
+       loop of more than 64 windows, evict each other's masks. Windows of
+       seven macro-ops with one crack then run at 0.5 windows a cycle, and
+       a workload with no cracks does not show it.
+     - 512 masks, one per set and way, cleared when a fill writes a head
+       into the way. About 4,100 more flops and 28 core scan chains.
+     - Bench run workload, with cracking and plain windows of two threads
+       and warm masks
+   * - R9
+     - Medium
+     - About 566 fill pins on 48 um of the west edge have about 490 M4
+       slots. 560 pass-through pins in a 35 um corridor have about 544
+       slots on M5 and M7 after the straps.
+     - Fill pins on M4 and M6 from about y 150 up, with M6 over the west
+       data column. Pass-through corridor widened to 45 um on M5 and M7.
+       Recomputed for the outline, the fill has 1,277 slots for 568 pins and
+       each corridor end 686 for 560.
+     - Floorplan check and placed run
+   * - C1
+     - High
+     - A kernel window and a user window with equal address bits [47:2] and
+       thread: windows were keyed on bits [47:2] only, so the kernel fetch
+       hit the user line and delivered its macro-ops.
+     - Bit 55 is carried by ``fetch_upper`` and ``fill_upper``, stored in
+       the metadata word and compared. Room is made by coding valid, head
+       flag and count as one 4-bit state.
+     - Bench runs hold_alias and random (seeds 1 and 2)
+   * - C2
+     - High
+     - ``flush_invalidate`` arrives while an old window waits in the fill
+       packer. The fill writes it after the walk, and lookups accepted
+       during the walk hit lines not yet invalidated. Old code survives
+       the invalidate.
+     - The invalidate discards the packer's window and its remaining beats
+       up to ``fill_last``. ``fetch_ready`` and ``fill_ready`` are low from
+       the next cycle until the walk ends. An invalidate during the walk
+       restarts it.
+     - Bench run flush
+   * - C3
+     - High
+     - The hold falls and the skid window's tag read is issued in the same
+       cycle as a maintenance access, which R3's rule allowed. Two accesses
+       meet on a tag macro.
+     - A maintenance access also needs the skid register empty, no window
+       in the tag-read stage and no lookup tag read in its cycle. Priority
+       is walk, fill, debug read. After a fill's last beat admission stops
+       until the write is done.
+     - Bench runs fill_evict, debug and hold_alias
+   * - C4
+     - High
+     - Window A of a thread misses and its micro-ops come from the decoder.
+       Window B of the same thread, accepted behind A, hits and reaches
+       rename first.
+     - Miss cancel per thread. Windows of the thread behind a miss get
+       ``fetch_miss`` and write nothing until the thread's fill ends or the
+       thread is flushed.
+     - Bench run miss_order
+   * - C5
+     - High
+     - A flush removed the windows of both threads, so a redirect of thread
+       0 discarded thread 1's micro-ops, which are never fetched again.
+     - ``flush_thread`` selects the thread. Each window and queue entry
+       carries its thread bit, and flushed entries become holes taken by
+       rename with their valid bit low.
+     - Bench run flush
+   * - C6
+     - Medium
+     - Locked way 2 holds the second line of a window whose head is in
+       unlocked way 6. Evicting way 6 writes state 0 into way 2, and the
+       locked way loses its line.
+     - A way is eligible only when it and, for a line of a two-line window,
+       its partner's way are unlocked.
+     - Bench run fill_evict
