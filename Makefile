@@ -1,0 +1,162 @@
+# ----------------------------------------------------------------------------
+# Makefile    Build, layout and sign-off of the macro-op cache
+# ----------------------------------------------------------------------------
+
+SHELL       := /bin/bash
+.SHELLFLAGS := -o pipefail -ec
+
+include tools/tools.mk
+
+# ----------------------------------------------------------------------------
+# Design and folders
+# ----------------------------------------------------------------------------
+
+DESIGN       = macro_op_cache
+LANES       ?= 8
+PYTHON      ?= $(or $(PYTHON_EXE),python3)
+FLOW_HOME   ?= /opt/orfs/flow
+PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
+SIGNOFF_TOML = signoff/$(DESIGN).toml
+
+BUILD_DIR    = build
+TECH_DIR     = $(BUILD_DIR)/tech
+SYNTH_DIR    = $(BUILD_DIR)/synth
+LAYOUT_DIR   = $(BUILD_DIR)/layout
+SIGNOFF_DIR  = $(BUILD_DIR)/signoff
+
+NETLIST      = $(SYNTH_DIR)/$(DESIGN).v
+SDC_FUNC     = constraints/$(DESIGN)_func.sdc
+SDC_SHIFT    = constraints/$(DESIGN)_shift.sdc
+TECH_LEF     = $(TECH_DIR)/asap7_tech_7layer.lef
+RTL_FILES   := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+
+export THREADS TECH_DIR PLATFORM_DIR NETLIST SDC_FUNC SDC_SHIFT LAYOUT_DIR
+
+# ----------------------------------------------------------------------------
+# Content stamps
+# ----------------------------------------------------------------------------
+
+# $(call stamped,OUTPUT,INPUT FILES,SETTINGS,COMMAND): run COMMAND unless
+# OUTPUT exists and its .sha matches the content of the inputs and settings.
+define stamped
+	@mkdir -p $(dir $(1))
+	@sum=$$( { echo "$(3)"; for file in $(2); do echo "== $$file"; cat "$$file"; done; } | sha256sum | cut -c1-64 ); \
+	if [ -f "$(1)" ] && [ -f "$(1).sha" ] && [ "$$sum" = "$$(cat "$(1).sha")" ]; then \
+	  echo "$(1): inputs unchanged"; \
+	else \
+	  rm -f "$(1).sha"; \
+	  $(4); \
+	  echo "$$sum" > "$(1).sha"; \
+	fi
+endef
+
+.PHONY: all tech check-layers check-layers-fail synth equiv early \
+        floorplan place cts groute route eco finish views layout \
+        test signoff ci-flow clean
+
+all: layout
+
+# ----------------------------------------------------------------------------
+# Technology
+# ----------------------------------------------------------------------------
+
+tech:
+	$(PYTHON) flow/make_tech.py --platform $(PLATFORM_DIR) --out $(TECH_DIR)
+
+check-layers: tech
+	$(PYTHON) flow/check_layers.py --platform $(PLATFORM_DIR) $(TECH_DIR)/*.lef
+
+# The layer check must reject a LEF with a pin on M8.
+check-layers-fail:
+	@status=0; \
+	$(PYTHON) flow/check_layers.py --platform $(PLATFORM_DIR) tests/cases/bad_layers.lef || status=$$?; \
+	if [ $$status -ne 1 ]; then \
+	  echo "check-layers-fail: expected exit 1 on tests/cases/bad_layers.lef, got $$status"; \
+	  exit 1; \
+	fi; \
+	echo "check-layers-fail: bad_layers.lef rejected as expected"
+
+# ----------------------------------------------------------------------------
+# Synthesis and equivalence
+# ----------------------------------------------------------------------------
+
+synth: tech
+	$(call stamped,$(NETLIST),design.json $(RTL_FILES) $(SDC_FUNC) $(SYNTH_SCRIPT) tools/tools.mk $(TECH_LEF),LANES=$(LANES), \
+	  DESIGN_TOP=$(DESIGN) LANES=$(LANES) SYNTH_DIR=$(SYNTH_DIR) RTL_FILES="$(RTL_FILES)" \
+	  $(SYNTH) $(SYNTH_SCRIPT) 2>&1 | tee $(SYNTH_DIR)/synth.log)
+
+EQUIV_NETLIST ?= $(NETLIST)
+
+equiv: synth
+	DESIGN_TOP=$(DESIGN) LANES=$(LANES) SYNTH_DIR=$(SYNTH_DIR) RTL_FILES="$(RTL_FILES)" \
+	  SYNTH_REF="$(SYNTH_REF)" EQUIV="$(EQUIV)" \
+	  $(PYTHON) $(EQUIV_SCRIPT) $(EQUIV_NETLIST)
+
+early: synth
+	signoff run $(SIGNOFF_TOML) --early $(NETLIST)
+
+# ----------------------------------------------------------------------------
+# Layout stages
+# ----------------------------------------------------------------------------
+
+# $(call stage,NAME,PREVIOUS DATABASE OR NONE)
+define stage
+	$(call stamped,$(LAYOUT_DIR)/$(1).odb,flow/$(1).tcl flow/settings.tcl $(filter-out $(wildcard flow/[0-9]_*.tcl),$(wildcard flow/*.tcl)) $(2) $(SDC_FUNC) $(SDC_SHIFT),THREADS=$(THREADS), \
+	  $(PNR) flow/$(1).tcl 2>&1 | tee $(LAYOUT_DIR)/$(1).log)
+endef
+
+floorplan: synth tech
+	$(call stage,1_floorplan,$(NETLIST) $(TECH_DIR)/*.lef)
+
+place: floorplan
+	$(call stage,2_place,$(LAYOUT_DIR)/1_floorplan.odb)
+
+cts: place
+	$(call stage,3_cts,$(LAYOUT_DIR)/2_place.odb)
+
+groute: cts
+	$(call stage,4_groute,$(LAYOUT_DIR)/3_cts.odb)
+
+route: groute
+	$(call stage,5_route,$(LAYOUT_DIR)/4_groute.odb)
+
+eco: route
+	$(call stage,6_eco,$(LAYOUT_DIR)/5_route.odb)
+
+finish: eco
+	$(call stage,7_finish,$(LAYOUT_DIR)/6_eco.odb)
+
+layout: finish
+
+# GDS merge with the seven-layer KLayout technology; the kit has no GDS for
+# the SRAM macros, which stay empty cells.
+GDS_FILES      = $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+PICTURE_STAGES = 1_floorplan 2_place 7_finish
+
+views: finish
+	$(call stamped,$(LAYOUT_DIR)/$(DESIGN).gds,$(LAYOUT_DIR)/7_finish.def $(TECH_DIR)/asap7.lyt,, \
+	  GDS_ALLOW_EMPTY='fakeram7_.*' QT_QPA_PLATFORM=offscreen klayout -zz \
+	    -rd design_name=$(DESIGN) -rd in_def=$(LAYOUT_DIR)/7_finish.def \
+	    -rd in_files="$(GDS_FILES)" -rd seal_file="" -rd layer_map="" \
+	    -rd out_file=$(LAYOUT_DIR)/$(DESIGN).gds -rd tech_file=$(TECH_DIR)/asap7.lyt \
+	    -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(LAYOUT_DIR)/views.log)
+	$(PYTHON) flow/check_layers.py --platform $(PLATFORM_DIR) $(LAYOUT_DIR)/7_finish.def $(LAYOUT_DIR)/$(DESIGN).gds
+	for stage in $(PICTURE_STAGES); do \
+	  DEF=$(LAYOUT_DIR)/$$stage.def PNG=$(LAYOUT_DIR)/$$stage.png QT_QPA_PLATFORM=offscreen \
+	    openroad -exit -no_init -no_splash flow/picture.tcl; \
+	done
+
+# ----------------------------------------------------------------------------
+# Sign-off
+# ----------------------------------------------------------------------------
+
+test:
+	signoff run $(SIGNOFF_TOML) --only lock,design,bench --out $(SIGNOFF_DIR)/test
+
+signoff: views
+	signoff run $(SIGNOFF_TOML) --out $(SIGNOFF_DIR)/$(DESIGN)
+
+ci-flow: check-layers-fail check-layers synth equiv early
+
+clean:
+	rm -rf $(TECH_DIR) $(SYNTH_DIR) $(LAYOUT_DIR) $(SIGNOFF_DIR)
