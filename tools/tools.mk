@@ -1,0 +1,15 @@
+# ----------------------------------------------------------------------------
+# tools.mk    Tool commands for synthesis, layout, simulation, equivalence
+# ----------------------------------------------------------------------------
+
+THREADS ?= 8
+
+SYNTH     = gatesyn
+SYNTH_REF = gatesyn ref
+PNR       = laypnr -exit -no_init -no_splash -threads $(THREADS)
+SIM       = poppy sim
+EQUIV     = eqcheck
+
+# Synthesis script and equivalence job, run by the top-level targets
+SYNTH_SCRIPT = tools/synth.tcl
+EQUIV_SCRIPT = tools/equiv.py
