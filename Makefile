@@ -101,7 +101,7 @@ early: synth
 
 # $(call stage,NAME,PREVIOUS DATABASE OR NONE)
 define stage
-	$(call stamped,$(LAYOUT_DIR)/$(1).odb,flow/$(1).tcl flow/settings.tcl $(filter-out $(wildcard flow/[0-9]_*.tcl),$(wildcard flow/*.tcl)) $(2) $(SDC_FUNC) $(SDC_SHIFT),THREADS=$(THREADS), \
+	$(call stamped,$(LAYOUT_DIR)/$(1).odb,flow/$(1).tcl flow/settings.tcl $(filter-out $(wildcard flow/[0-9]_*.tcl),$(wildcard flow/*.tcl)) flow/merge_gds.py $(2) $(SDC_FUNC) $(SDC_SHIFT),THREADS=$(THREADS), \
 	  $(PNR) flow/$(1).tcl 2>&1 | tee $(LAYOUT_DIR)/$(1).log)
 endef
 
@@ -128,23 +128,44 @@ finish: eco
 
 layout: finish
 
-# GDS merge with the seven-layer KLayout technology; the kit has no GDS for
-# the SRAM macros, which stay empty cells.
-GDS_FILES      = $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+# Abstract and timing views, one session a corner; 7_finish has already
+# merged the GDS against the seven-layer technology.
+VIEW_CORNERS   = slow fast
 PICTURE_STAGES = 1_floorplan 2_place 7_finish
 
 views: finish
-	$(call stamped,$(LAYOUT_DIR)/$(DESIGN).gds,$(LAYOUT_DIR)/7_finish.def $(TECH_DIR)/asap7.lyt,, \
-	  GDS_ALLOW_EMPTY='fakeram7_.*' QT_QPA_PLATFORM=offscreen klayout -zz \
-	    -rd design_name=$(DESIGN) -rd in_def=$(LAYOUT_DIR)/7_finish.def \
-	    -rd in_files="$(GDS_FILES)" -rd seal_file="" -rd layer_map="" \
-	    -rd out_file=$(LAYOUT_DIR)/$(DESIGN).gds -rd tech_file=$(TECH_DIR)/asap7.lyt \
-	    -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(LAYOUT_DIR)/views.log)
-	$(PYTHON) flow/check_layers.py --platform $(PLATFORM_DIR) $(LAYOUT_DIR)/7_finish.def $(LAYOUT_DIR)/$(DESIGN).gds
+	for corner in $(VIEW_CORNERS); do \
+	  VIEW_CORNER=$$corner $(PNR) flow/7_finish.tcl 2>&1 | tee $(LAYOUT_DIR)/views_$$corner.log; \
+	done
+	$(PYTHON) flow/check_layers.py --platform $(PLATFORM_DIR) \
+	  $(LAYOUT_DIR)/7_finish.def $(LAYOUT_DIR)/$(DESIGN).gds $(LAYOUT_DIR)/$(DESIGN).lef
 	for stage in $(PICTURE_STAGES); do \
-	  DEF=$(LAYOUT_DIR)/$$stage.def PNG=$(LAYOUT_DIR)/$$stage.png QT_QPA_PLATFORM=offscreen \
+	  DEF=$(LAYOUT_DIR)/$$stage.def PNG=$(LAYOUT_DIR)/$$stage.png TECH_DIR=$(TECH_DIR) QT_QPA_PLATFORM=offscreen \
 	    openroad -exit -no_init -no_splash flow/picture.tcl; \
 	done
+
+# ----------------------------------------------------------------------------
+# Floorplan and scan targets
+# ----------------------------------------------------------------------------
+
+FLOORPLAN_CHECK = $(PYTHON) flow/check_floorplan.py --lef-dir $(TECH_DIR) \
+                    --floorplan $(LAYOUT_DIR)/1_floorplan.def --placed $(LAYOUT_DIR)/2_place.def
+
+check-floorplan: place
+	$(FLOORPLAN_CHECK) --settings flow/settings.tcl
+
+# The check must reject settings that break the floorplan targets.
+check-floorplan-fail: place
+	@status=0; \
+	$(FLOORPLAN_CHECK) --settings tests/cases/floorplan_bad_settings.tcl || status=$$?; \
+	if [ $$status -ne 1 ]; then \
+	  echo "check-floorplan-fail: expected exit 1 on tests/cases/floorplan_bad_settings.tcl, got $$status"; \
+	  exit 1; \
+	fi; \
+	echo "check-floorplan-fail: bad settings rejected as expected"
+
+early-placed: place
+	signoff run $(SIGNOFF_TOML) --early $(LAYOUT_DIR)/2_place.def --out $(SIGNOFF_DIR)/early-placed
 
 # ----------------------------------------------------------------------------
 # Sign-off

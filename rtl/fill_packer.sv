@@ -77,6 +77,7 @@ module fill_packer (
 
   logic accept;
   logic keep;
+  logic load_beat;
   logic accept_last;
 
   assign accept      = fill_valid & fill_ready_q;
@@ -85,6 +86,11 @@ module fill_packer (
   // The beats that remain of a window cut by an invalidate are dropped up
   // to its last beat.
   assign keep = accept & ~discard_q & ~invalidate;
+
+  // flush_invalidate arrives late in the cycle, so it stays off the clock
+  // gate enables below: a beat or window cut by it may still be loaded,
+  // and the cleared valid and assembly state make that load harmless.
+  assign load_beat = accept & ~discard_q;
 
   assign fill_end[0] = accept_last & ~fill_thread;
   assign fill_end[1] = accept_last & fill_thread;
@@ -184,7 +190,7 @@ module fill_packer (
 
   clock_gate beat_gate (
     .clk         (clk),
-    .enable      (keep),
+    .enable      (load_beat),
     .test_enable (scan_en),
     .gated_clk   (beat_clk)
   );
@@ -207,7 +213,7 @@ module fill_packer (
 
   clock_gate header_gate (
     .clk         (clk),
-    .enable      (assemble & ~assembling_q),
+    .enable      (beat_valid_q & ~assembling_q),
     .test_enable (scan_en),
     .gated_clk   (header_clk)
   );
@@ -231,7 +237,7 @@ module fill_packer (
     logic [63:0] mop_q;
 
     assign used   = 5'(position) < total;
-    assign enable = assemble & (~assembling_q | ((5'(position) >= 5'(base)) & used));
+    assign enable = beat_valid_q & (~assembling_q | ((5'(position) >= 5'(base)) & used));
 
     clock_gate gate (
       .clk         (clk),

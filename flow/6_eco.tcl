@@ -1,0 +1,113 @@
+# ----------------------------------------------------------------------------
+# 6_eco.tcl    Last timing, slew and capacitance repairs on the routed design
+# ----------------------------------------------------------------------------
+
+source [file join [file dirname [info script]] settings.tcl]
+
+set ::clock_tree_built 1
+load_stage 5_route $CORNERS
+set block [ord::get_db_block]
+
+proc misses {} {
+  extract_parasitics -ext_model_file $::EXTRACTION_RULES -for_timing
+  set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
+  set hold  [sta::time_sta_ui [sta::worst_slack_cmd min]]
+  set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+  puts [format "eco: worst setup slack %.1f ps, hold %.1f ps, %d slew and capacitance misses" $setup $hold $electrical]
+  return [expr {$setup < 0 || $hold < $::HOLD_SLACK_MARGIN / 2.0 || $electrical > 0}]
+}
+
+# Pins and places of each net, to find the nets that the repair touches
+proc net_shapes {} {
+  set shapes {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set pins {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      lappend pins [$inst getName] [[$iterm getMTerm] getName] [[$inst getMaster] getName] [$inst getLocation]
+    }
+    dict set shapes [$net getName] $pins
+  }
+  return $shapes
+}
+
+# ----------------------------------------------------------------------------
+# Repair on extracted wires
+# ----------------------------------------------------------------------------
+
+if {[misses]} {
+  set before [net_shapes]
+  set masters {}
+  foreach inst [$block getInsts] {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
+  }
+  global_route -start_incremental
+  repair_design -slew_margin $SLEW_MARGIN -cap_margin $CAP_MARGIN
+  repair_timing -setup_margin $SETUP_SLACK_MARGIN -hold_margin $HOLD_SLACK_MARGIN
+
+  # Only new and resized cells move
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $masters $name] \
+        && [dict get $masters $name] eq [[$inst getMaster] getName]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  global_connect
+
+  # Wires of every net whose pins changed or moved are routed anew
+  set after   [net_shapes]
+  set touched 0
+  dict for {name pins} $after {
+    if {![dict exists $before $name] || [dict get $before $name] ne $pins} {
+      set net [$block findNet $name]
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+      incr touched
+    }
+  }
+  puts "eco: $touched nets touched"
+  global_route -end_incremental
+  detailed_route \
+    -bottom_routing_layer $MIN_ROUTING_LAYER \
+    -top_routing_layer $MAX_ROUTING_LAYER \
+    -droute_end_iter $DETAILED_ROUTE_ITERS \
+    -output_drc $LAYOUT_DIR/6_eco_drc.rpt
+  set handle [open $LAYOUT_DIR/6_eco_drc.rpt]
+  set violations [regexp -all -line {^\s*violation type} [read $handle]]
+  close $handle
+  if {$violations != 0} {
+    write_stage 6_eco_failed
+    error "eco route left $violations violations"
+  }
+
+  # Extraction drops the router's patches, so the stage is written first.
+  write_stage 6_eco
+  misses
+} else {
+  foreach suffix {odb def} {
+    file copy -force $LAYOUT_DIR/5_route.$suffix $LAYOUT_DIR/6_eco.$suffix
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Reports
+# ----------------------------------------------------------------------------
+
+report_worst_slack -max
+report_worst_slack -min
+report_tns -max
+report_tns -min
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+report_checks -path_delay max -group_path_count 3 -digits 1 -corner slow
+report_checks -path_delay min -group_path_count 3 -digits 1 -corner fast

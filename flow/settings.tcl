@@ -1,0 +1,253 @@
+# ----------------------------------------------------------------------------
+# settings.tcl    Layout settings by stage of the flow
+# ----------------------------------------------------------------------------
+
+# ----------------------------------------------------------------------------
+# Design and inputs
+# ----------------------------------------------------------------------------
+
+set DESIGN_NAME             macro_op_cache
+set PLATFORM_DIR            $::env(PLATFORM_DIR)
+set TECH_DIR                $::env(TECH_DIR)
+set LAYOUT_DIR              $::env(LAYOUT_DIR)
+set NETLIST                 $::env(NETLIST)
+set SDC_FUNC                $::env(SDC_FUNC)
+set FLOW_DIR                [file dirname [file normalize [info script]]]
+set CORE_CLOCK_PORT         clk
+set FABRIC_CLOCK_PORT       hclk
+set THREADS                 [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 8}]
+
+set_thread_count $THREADS
+file mkdir $LAYOUT_DIR
+
+# ----------------------------------------------------------------------------
+# Libraries
+# ----------------------------------------------------------------------------
+
+set LIB_DIR                 $PLATFORM_DIR/lib/NLDM
+set VT_LIST                 {RVT LVT SLVT}
+set CORNERS                 {slow fast}
+set CORNER_TAG(slow)        SS
+set CORNER_TAG(fast)        FF
+set MACRO_LIB_FILES         [list $LIB_DIR/fakeram7_64x28.lib \
+                                  $LIB_DIR/fakeram7_64x21.lib \
+                                  $LIB_DIR/fakeram7_64x256.lib]
+
+foreach corner $CORNERS {
+  set tag $CORNER_TAG($corner)
+  set LIB_FILES($corner) {}
+  foreach vt $VT_LIST {
+    lappend LIB_FILES($corner) \
+      $LIB_DIR/asap7sc7p5t_AO_${vt}_${tag}_nldm_211120.lib.gz \
+      $LIB_DIR/asap7sc7p5t_INVBUF_${vt}_${tag}_nldm_220122.lib.gz \
+      $LIB_DIR/asap7sc7p5t_OA_${vt}_${tag}_nldm_211120.lib.gz \
+      $LIB_DIR/asap7sc7p5t_SEQ_${vt}_${tag}_nldm_220123.lib \
+      $LIB_DIR/asap7sc7p5t_SIMPLE_${vt}_${tag}_nldm_211120.lib.gz
+  }
+  set LIB_FILES($corner) [concat $LIB_FILES($corner) $MACRO_LIB_FILES]
+}
+
+# Repair may use HB delay cells for hold, though the other xp sizes stay out.
+set DONT_USE_CELLS          {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DHL* DLL*}
+set DONT_USE_EXCEPT         {HB*}
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+
+set CORE_UTILIZATION        56
+set CORE_ASPECT_RATIO       1.3
+set CORE_MARGIN             2.16
+set PLACE_SITE              asap7sc7p5t
+set TAP_CELL_NAME           TAPCELL_ASAP7_75t_R
+set TAPCELL_DISTANCE        25
+set MACRO_PLACE_HALO        {1.08 1.08}
+set MACRO_CHANNEL_MIN       5.0
+
+# Data columns: x of each column, pin edge, y of each way from the bottom
+set DATA_MACRO              fakeram7_64x256
+set DATA_COLUMN_X           {0.0 56.0}
+set DATA_COLUMN_ORIENT      {MY R0}
+set DATA_WAY_Y              {0.0 47.52 101.52 149.04}
+set DATA_TOP                196.0
+
+# North strip: tag over metadata in pairs, two rows of two facing units
+set TAG_MACRO               fakeram7_64x28
+set META_MACRO              fakeram7_64x21
+set NORTH_RIGHT_X           89.25
+set NORTH_TOP_MARGIN        2.16
+set NORTH_ROW_PITCH         18.16
+set NORTH_PAIR_GAP          11.68
+set NORTH_UNIT_CHANNEL      12.96
+set NORTH_UNIT_GAP          2.16
+
+# ----------------------------------------------------------------------------
+# Pins: side, span along the edge (core microns) and layers
+# ----------------------------------------------------------------------------
+
+set PIN_LAYERS_HOR          {M4 M6}
+set PIN_LAYERS_VER          {M5 M7}
+set PIN_GROUPS {
+  fetch    top     10.0   90.0   {fetch_*}
+  fill     left    150.0  top    {fill_*}
+  rename   right   0.0    top    {flush_* rename_*}
+  l2in     bottom  95.0   140.0  {l2fill_in_*}
+  l2out    top     95.0   140.0  {l2fill_out_*}
+  south    bottom  140.0  right  {ahb_* scan_* clk hclk rst_n}
+}
+
+# ----------------------------------------------------------------------------
+# Power grid
+# ----------------------------------------------------------------------------
+
+set PDN_RAIL_WIDTH          0.018
+set PDN_M5_WIDTH            0.12
+set PDN_M5_PITCH            5.4
+set PDN_M5_OFFSET           1.35
+set PDN_M6_WIDTH            0.288
+set PDN_M6_PITCH            10.8
+set PDN_M6_OFFSET           2.7
+set PDN_M7_WIDTH            0.544
+set PDN_M7_PITCH            10.8
+set PDN_M7_OFFSET           2.4
+set PDN_M6_SHARE_MAX        15.0
+set PDN_M7_SHARE_MAX        25.0
+set PDN_V6_CUT_PITCH        {0.34 0.08}
+
+# ----------------------------------------------------------------------------
+# Routing layers
+# ----------------------------------------------------------------------------
+
+set MIN_ROUTING_LAYER       M2
+set MAX_ROUTING_LAYER       M7
+set MIN_CLK_ROUTING_LAYER   M4
+set CLOCK_WIRE_LAYER        M5
+
+# ----------------------------------------------------------------------------
+# Placement and scan
+# ----------------------------------------------------------------------------
+
+set PLACE_DENSITY           0.62
+set SCAN_CORE_CHAINS        28
+set SCAN_FABRIC_CHAINS      1
+set SCAN_CHAIN_MAX          650
+set SCAN_ENABLE             scan_en
+set SCAN_SKIP_PATTERN       *stage1_q*
+set TIE_LO_CELL             TIELOx1_ASAP7_75t_R
+set PORT_BUFFER_CELL        BUFx2_ASAP7_75t_R
+
+# ----------------------------------------------------------------------------
+# Clock tree and timing repair (ps)
+# ----------------------------------------------------------------------------
+
+set CTS_ROOT_BUFFER         BUFx12f_ASAP7_75t_R
+set CTS_BUF_LIST            {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
+set CTS_MAX_SKEW            30
+set SRAM_CLOCK_BUFFER       BUFx12f_ASAP7_75t_R
+set SRAM_CLOCK_DELAY        {45 20}
+set SRAM_CLOCK_REACH        80
+set SETUP_SLACK_MARGIN      0
+set HOLD_SLACK_MARGIN       10
+set SLEW_MARGIN             10
+set CAP_MARGIN              10
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+
+set GLOBAL_ROUTE_ADJUSTMENT {M2 0.5 M3 0.3 M4 0.25 M5 0.25 M6 0.25 M7 0.25}
+set DETAILED_ROUTE_ITERS    64
+set FILL_CELLS              {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
+set EXTRACTION_RULES        $PLATFORM_DIR/rcx_patterns.rules
+
+# ----------------------------------------------------------------------------
+# Shared steps
+# ----------------------------------------------------------------------------
+
+proc read_technology {} {
+  # Technology LEF first: the one file that defines the routing layers
+  set tech {}
+  set others {}
+  foreach file [lsort [glob $::TECH_DIR/*.lef]] {
+    set handle [open $file]
+    set head [read $handle 200000]
+    close $handle
+    if {[regexp -line {^LAYER\s+M1\s*$} $head]} {
+      lappend tech $file
+    } else {
+      lappend others $file
+    }
+  }
+  if {[llength $tech] != 1} {
+    error "expected one technology LEF in $::TECH_DIR, found [llength $tech]"
+  }
+  foreach file [concat $tech $others] {
+    read_lef $file
+  }
+}
+
+proc read_libraries {corners} {
+  if {[llength $corners] > 1} {
+    define_corners {*}$corners
+    foreach corner $corners {
+      foreach file $::LIB_FILES($corner) {
+        read_liberty -corner $corner $file
+      }
+    }
+  } else {
+    foreach file $::LIB_FILES([lindex $corners 0]) {
+      read_liberty $file
+    }
+  }
+}
+
+proc apply_dont_use {} {
+  set cells {}
+  foreach pattern $::DONT_USE_CELLS {
+    foreach cell [get_lib_cells -quiet */$pattern] {
+      set name [get_name $cell]
+      set kept 0
+      foreach except $::DONT_USE_EXCEPT {
+        if {[string match $except $name]} {
+          set kept 1
+        }
+      }
+      if {!$kept} {
+        lappend cells $cell
+      }
+    }
+  }
+  set_dont_use $cells
+}
+
+proc write_stage {stage} {
+  write_db  $::LAYOUT_DIR/$stage.odb
+  write_def $::LAYOUT_DIR/$stage.def
+}
+
+# The kit's values, for the layers that the seven-layer stack keeps
+proc set_layer_parasitics {} {
+  set tech [[ord::get_db] getTech]
+  set handle [open $::PLATFORM_DIR/setRC.tcl]
+  foreach line [split [read $handle] \n] {
+    if {![regexp {^\s*set_(layer|wire)_rc} $line]} {
+      continue
+    }
+    if {[regexp {\-(layer|via)\s+(\S+)} $line -> kind layer] && [$tech findLayer $layer] eq "NULL"} {
+      continue
+    }
+    eval $line
+  }
+  close $handle
+}
+
+proc load_stage {previous corners} {
+  read_technology
+  read_libraries $corners
+  read_db $::LAYOUT_DIR/$previous.odb
+  read_sdc $::SDC_FUNC
+  set_layer_parasitics
+  set_routing_layers -signal $::MIN_ROUTING_LAYER-$::MAX_ROUTING_LAYER \
+                     -clock $::MIN_CLK_ROUTING_LAYER-$::MAX_ROUTING_LAYER
+  apply_dont_use
+}
