@@ -16,7 +16,7 @@ module victim_select (
 );
 
   // ---------------------------------------------------------------------------
-  // Helpers
+  // Common functions
   // ---------------------------------------------------------------------------
 
   function automatic logic [2:0] lowest_way(input logic [7:0] mask);
