@@ -24,7 +24,11 @@ global_placement -timing_driven -density $PLACE_DENSITY
 
 buffer_ports -buffer_cell $PORT_BUFFER_CELL
 estimate_parasitics -placement
+# The scan_en tree is held to the slew limit too, although both modes set
+# scan_en to a constant and the timer would otherwise pass over it.
+unset_case_analysis [get_ports scan_en]
 repair_design -slew_margin $SLEW_MARGIN -cap_margin $CAP_MARGIN
+set_case_analysis 0 [get_ports scan_en]
 global_connect
 
 # ----------------------------------------------------------------------------

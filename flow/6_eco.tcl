@@ -12,7 +12,11 @@ proc misses {} {
   extract_parasitics -ext_model_file $::EXTRACTION_RULES -for_timing
   set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
   set hold  [sta::time_sta_ui [sta::worst_slack_cmd min]]
+  # scan_en is a constant in both modes, so the timer passes over its tree
+  # unless the case is lifted; sign-off still holds those nets to the limits.
+  unset_case_analysis [get_ports scan_en]
   set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+  set_case_analysis 0 [get_ports scan_en]
   puts [format "eco: worst setup slack %.1f ps, hold %.1f ps, %d slew and capacitance misses" $setup $hold $electrical]
   return [expr {$setup < 0 || $hold < $::HOLD_SLACK_MARGIN / 2.0 || $electrical > 0}]
 }
@@ -45,7 +49,9 @@ if {[misses]} {
     dict set masters [$inst getName] [[$inst getMaster] getName]
   }
   global_route -start_incremental
+  unset_case_analysis [get_ports scan_en]
   repair_design -slew_margin $SLEW_MARGIN -cap_margin $CAP_MARGIN
+  set_case_analysis 0 [get_ports scan_en]
   repair_timing -setup_margin $SETUP_SLACK_MARGIN -hold_margin $HOLD_SLACK_MARGIN
 
   # Only new and resized cells move

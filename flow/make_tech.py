@@ -11,6 +11,12 @@ import sys
 REMOVED = ("M8", "M9", "V7", "V8")
 NAMED   = re.compile(r"\b(" + "|".join(REMOVED) + r")\b")
 
+# V9 and Pad sit on M9 and every via to them starts there, so with M9 gone
+# they are unreachable; the router also refuses a cut layer without vias.
+# They leave the technology LEF only: no GDS layer or deck changes.
+ORPHANED  = ("V9", "Pad")
+NAMED_LEF = re.compile(r"\b(" + "|".join(REMOVED + ORPHANED) + r")\b")
+
 TECH_LEF  = "asap7_tech_1x_201209.lef"
 CELL_LEFS = ["asap7sc7p5t_28_R_1x_220121a.lef",
              "asap7sc7p5t_28_L_1x_220121a.lef",
@@ -22,7 +28,7 @@ OUT_LEF   = "asap7_tech_7layer.lef"
 
 
 # ----------------------------------------------------------------------------
-# Helpers
+# Common functions
 # ----------------------------------------------------------------------------
 
 def fail(message):
@@ -70,20 +76,20 @@ def strip_lef(text):
             if stop == len(lines):
                 fail("no END for %s %s" % (match.group(1), name))
             block = lines[index:stop + 1]
-            if any(NAMED.search(text_line.split("#")[0]) for text_line in block):
+            if any(NAMED_LEF.search(text_line.split("#")[0]) for text_line in block):
                 dropped.append("%s %s" % (match.group(1), name))
             else:
                 kept.extend(block)
             index = stop + 1
             continue
-        if NAMED.search(line.split("#")[0]):
+        if NAMED_LEF.search(line.split("#")[0]):
             dropped.append("line: " + line.strip())
         else:
             kept.append(line)
         index += 1
     result = "".join(kept)
     for number, line in enumerate(result.splitlines(), 1):
-        if NAMED.search(line.split("#")[0]):
+        if NAMED_LEF.search(line.split("#")[0]):
             fail("technology LEF still names a removed layer, line %d: %s" % (number, line.strip()))
     return result, dropped
 

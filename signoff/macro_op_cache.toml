@@ -60,3 +60,32 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement"
+
+# ----------------------------------------------------------------------------
+# Crossings
+# ----------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n"]
+modes  = ["func"]
+reason = "asynchronous core reset pin, released through its two-flop synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_xing_fabric.request_q", "u_xing_core.acknowledge_q", "u_xing_core.ready_q"]
+reason = "request and acknowledge levels of the four-phase handshake, and the core's ready state seen by the fabric"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_xing_fabric.kind_q", "u_xing_fabric.payload_q", "u_xing_core.response_q"]
+reason = "command word and returned debug data, held stable while the request or acknowledge is high"
+
+# ----------------------------------------------------------------------------
+# Structure
+# ----------------------------------------------------------------------------
+
+[[allow]]
+what   = "unread_input"
+names  = ["ahb_hsize", "ahb_haddr[0]", "ahb_haddr[1]", "ahb_htrans[0]", "ahb_hwdata[1*]", "ahb_hwdata[2*]", "ahb_hwdata[3*]"]
+reason = "every access is taken as a word, SEQ and NONSEQ start a transfer alike, and the registers hold no bit above 13"
