@@ -52,7 +52,8 @@ endef
 
 .PHONY: all tech check-layers check-layers-fail synth equiv early \
         floorplan place cts groute route eco finish views layout \
-        test signoff ci-flow clean
+        check-floorplan check-floorplan-fail early-placed \
+        test ci ci-function ci-gate equiv-final signoff ci-flow clean
 
 all: layout
 
@@ -173,6 +174,25 @@ early-placed: place
 
 test:
 	signoff run $(SIGNOFF_TOML) --only lock,design,bench --out $(SIGNOFF_DIR)/test
+
+# ----------------------------------------------------------------------------
+# Continuous integration
+# ----------------------------------------------------------------------------
+
+ci-function:
+	signoff run $(SIGNOFF_TOML) --only lock,design,bench,mutants --out $(SIGNOFF_DIR)/ci-function
+
+# Routed database: placement, supplies, unrouted nets and slack against
+# signoff/pending
+ci-gate: finish
+	$(PNR) flow/ci_gate.tcl 2>&1 | tee $(LAYOUT_DIR)/ci_gate.log
+
+# The last netlist of the flow against the RTL
+equiv-final: finish
+	$(MAKE) equiv EQUIV_NETLIST=$(LAYOUT_DIR)/7_finish.v
+
+ci: ci-function check-layers-fail check-layers views ci-gate early-placed \
+    check-floorplan check-floorplan-fail equiv-final
 
 signoff: views
 	signoff run $(SIGNOFF_TOML) --out $(SIGNOFF_DIR)/$(DESIGN)

@@ -1,0 +1,33 @@
+.. ===========================================================================
+.. runs.rst    Table of the layout runs
+.. ===========================================================================
+
+==============================
+Macro-op cache: layout runs
+==============================
+
+1 Runs
+======
+
+Every run is flat, at full size (``LANES`` = 8, 24 macros), at 8 threads,
+on the seven-layer stack. WNS, TNS and hold are the flow's own figures at
+the end of the stage reached (slow corner for setup, fast corner for hold,
+extracted parasitics after routing); the sign-off command's figures are in
+the records. Overflow counts gcell edges over their full capacity; the
+global router also reported edges over the adjusted capacity that still had
+free tracks, which are not overflow. Area is standard-cell area with scan,
+buffers and the tree, without macros, fill or taps.
+
+The runs are as follows.
+
+====  =========  ==========  =========  ========  ========  ========  =====  ============  ========================================
+Run   Commit     Stage       WNS (ps)   TNS (ps)  Hold (ps) Overflow  DRC    Area (um2)    Record
+====  =========  ==========  =========  ========  ========  ========  =====  ============  ========================================
+1     91cba89    finish      -16.9      -58.8     +12.3     0         0      13,377        01_first_route.rst
+2     894f7ad    finish      +5.3       0         +12.3     0         0      13,305        02_first_signoff.rst
+3     a4b2276    finish      +6.3       0         +12.4     0         0      13,273        03_scan_enable_and_tech.rst
+====  =========  ==========  =========  ========  ========  ========  =====  ============  ========================================
+
+Run 1 ran the flow scripts by hand on the netlist of commit 91cba89, before
+the Makefile drove them; runs 2 and 3 are ``make views`` from a clean
+build folder.
