@@ -10,6 +10,10 @@ PNR       = laypnr -exit -no_init -no_splash -threads $(THREADS)
 SIM       = poppy sim
 EQUIV     = eqcheck
 
+# Worker threads of a simulation, main thread aside
+SIM_THREADS      ?= 3
+SIM_THREAD_FLAGS  = --threads $(SIM_THREADS) --build-threads $(SIM_THREADS)
+
 # Synthesis script and equivalence job, run by the top-level targets
 SYNTH_SCRIPT = tools/synth.tcl
 EQUIV_SCRIPT = tools/equiv.py
