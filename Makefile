@@ -53,6 +53,8 @@ endef
 .PHONY: all tech check-layers check-layers-fail synth equiv early \
         floorplan place cts groute route eco finish views layout \
         check-floorplan check-floorplan-fail early-placed \
+        scan-sim scan-sim-fail check-vt check-vt-fail check-utilization \
+        check-utilization-fail xcheck \
         test ci ci-function ci-gate equiv-final signoff ci-flow clean
 
 all: layout
@@ -169,6 +171,52 @@ early-placed: place
 	signoff run $(SIGNOFF_TOML) --early $(LAYOUT_DIR)/2_place.def --out $(SIGNOFF_DIR)/early-placed
 
 # ----------------------------------------------------------------------------
+# Scan shift and layout share checks
+# ----------------------------------------------------------------------------
+
+scan-sim: finish
+	PYTHON=$(PYTHON) tests/scan/run_scan.sh $(LAYOUT_DIR)/7_finish.v $(LAYOUT_DIR)/2_place.log
+
+# The shift test must fail on a copy with one chain link cut.
+scan-sim-fail: finish
+	PYTHON=$(PYTHON) tests/scan/break_chain.sh $(LAYOUT_DIR)/7_finish.v $(LAYOUT_DIR)/2_place.log
+
+check-vt: finish
+	$(PYTHON) scripts/check_vt_share.py $(LAYOUT_DIR)/7_finish.def --limit 35
+
+# The share check must reject a DEF of mostly SLVT cells.
+check-vt-fail:
+	@status=0; \
+	$(PYTHON) scripts/check_vt_share.py tests/cases/vt_share_bad.def --limit 35 || status=$$?; \
+	if [ $$status -ne 1 ]; then \
+	  echo "check-vt-fail: expected exit 1 on tests/cases/vt_share_bad.def, got $$status"; \
+	  exit 1; \
+	fi; \
+	echo "check-vt-fail: vt_share_bad.def rejected as expected"
+
+check-utilization: floorplan
+	$(PYTHON) scripts/check_utilization.py $(LAYOUT_DIR)/1_floorplan.def --lef-dir $(TECH_DIR) --target 56 --tolerance 1
+
+# The utilization check must reject an over-full core.
+check-utilization-fail: tech
+	@status=0; \
+	$(PYTHON) scripts/check_utilization.py tests/cases/utilization_bad.def --lef-dir $(TECH_DIR) --target 56 --tolerance 1 || status=$$?; \
+	if [ $$status -ne 1 ]; then \
+	  echo "check-utilization-fail: expected exit 1 on tests/cases/utilization_bad.def, got $$status"; \
+	  exit 1; \
+	fi; \
+	echo "check-utilization-fail: utilization_bad.def rejected as expected"
+
+# Four-state runs of the bench around each reset: no control output unknown
+xcheck:
+	for run in "+test=core_reset" "+test=fabric_reset"; do \
+	  $(SIM) -f tb/bench.f --top macro_op_cache_tb $(SIM_THREAD_FLAGS) $$run +period_ns=0.909 2>&1 | tee $(BUILD_DIR)/xcheck.log | tail -n 1 | grep -qx "BENCH PASS"; \
+	done
+
+OWN_CHECKS = check-layers check-floorplan check-utilization check-vt scan-sim xcheck \
+             check-layers-fail check-floorplan-fail check-utilization-fail check-vt-fail scan-sim-fail
+
+# ----------------------------------------------------------------------------
 # Sign-off
 # ----------------------------------------------------------------------------
 
@@ -194,7 +242,7 @@ equiv-final: finish
 ci: ci-function check-layers-fail check-layers views ci-gate early-placed \
     check-floorplan check-floorplan-fail equiv-final
 
-signoff: views
+signoff: views $(OWN_CHECKS)
 	signoff run $(SIGNOFF_TOML) --out $(SIGNOFF_DIR)/$(DESIGN)
 
 ci-flow: check-layers-fail check-layers synth equiv early
