@@ -55,7 +55,7 @@ endef
         check-floorplan check-floorplan-fail early-placed \
         scan-sim scan-sim-fail check-vt check-vt-fail check-utilization \
         check-utilization-fail xcheck \
-        test ci ci-function ci-gate equiv-final signoff ci-flow clean
+        test ci ci-function ci-gate ci-gate-fail equiv-final signoff ci-flow clean
 
 all: layout
 
@@ -235,11 +235,22 @@ ci-function:
 ci-gate: finish
 	$(PNR) flow/ci_gate.tcl 2>&1 | tee $(LAYOUT_DIR)/ci_gate.log
 
+# The gate must fail on a core clock that the block cannot meet.
+ci-gate-fail: finish
+	@status=0; \
+	SDC_FUNC=tests/cases/tight_clock_func.sdc $(PNR) flow/ci_gate.tcl > $(LAYOUT_DIR)/ci_gate_fail.log 2>&1 || status=$$?; \
+	grep "ci gate:" $(LAYOUT_DIR)/ci_gate_fail.log; \
+	if [ $$status -eq 0 ]; then \
+	  echo "ci-gate-fail: the gate passed a 600 ps core clock"; \
+	  exit 1; \
+	fi; \
+	echo "ci-gate-fail: rejected as expected"
+
 # The last netlist of the flow against the RTL
 equiv-final: finish
 	$(MAKE) equiv EQUIV_NETLIST=$(LAYOUT_DIR)/7_finish.v
 
-ci: ci-function check-layers-fail check-layers views ci-gate early-placed \
+ci: ci-function check-layers-fail check-layers views ci-gate ci-gate-fail early-placed \
     check-floorplan check-floorplan-fail equiv-final
 
 signoff: views $(OWN_CHECKS)
