@@ -228,7 +228,7 @@ test:
 # ----------------------------------------------------------------------------
 
 ci-function:
-	signoff run $(SIGNOFF_TOML) --only lock,design,bench,mutants --out $(SIGNOFF_DIR)/ci-function
+	signoff run $(SIGNOFF_TOML) --only lock,design,bench,mutants,coverage --out $(SIGNOFF_DIR)/ci-function
 
 # Routed database: placement, supplies, unrouted nets and slack against
 # signoff/pending

@@ -6,10 +6,13 @@ include = "signoff/macro_op_cache.limits.toml"
 design  = "design.json"
 patience = 3
 
+[vars]
+layout = "layout"
+
 [files]
 synth = "build/synth/macro_op_cache.v"
-def   = "build/layout/7_finish.def"
-gds   = "build/layout/macro_op_cache.gds"
+def   = "build/$layout/7_finish.def"
+gds   = "build/$layout/macro_op_cache.gds"
 
 # ----------------------------------------------------------------------------
 # Modes
