@@ -900,10 +900,7 @@ M7      Vertical    Straps, at most 25% of M7 tracks, supply pins
 ======  ==========  ==========================================================
 
 The M1 rails are doubled on M2, as the kit's own grid does, to carry the
-via stacks up to M5. Over the tag and metadata macros the grid adds M5
-straps at 1.08 um pitch, joined to the core grid's M6 straps. These macros
-are 14.6 and 5.5 um wide, so the core grid's M5 straps cross each of them
-once or not at all, and a whole tower was left hanging on one via stack.
+via stacks up to M5.
 
 Nothing is drawn on M8, M9, V7 or V8. Strap widths and pitches are set in
 the power-grid script within the shares below.

@@ -31,19 +31,9 @@ add_pdn_connect -grid core -layers {M6 M7} -cut_pitch $PDN_V6_CUT_PITCH
 # ----------------------------------------------------------------------------
 
 # Fakeram supplies are M4 stripes across the macro; the core's M5 crosses them.
-define_pdn_grid -name data_macros -macro -cells {fakeram7_64x256} -voltage_domains CORE \
+define_pdn_grid -name macros -macro -cells {fakeram7_.*} -voltage_domains CORE \
   -halo [concat $MACRO_PLACE_HALO $MACRO_PLACE_HALO]
-add_pdn_connect -grid data_macros -layers {M4 M5}
-
-# The tag and metadata macros are 14.6 and 5.5 um wide, so the core grid's
-# M5 straps cross each of them once or not at all, and one via stack fed a
-# whole tower (35 mV of static drop at sign-off). Their own M5 straps give
-# every macro several paths from the core grid's M6 down to its M4 pins.
-define_pdn_grid -name tag_macros -macro -cells {fakeram7_64x28 fakeram7_64x21} -voltage_domains CORE \
-  -halo [concat $MACRO_PLACE_HALO $MACRO_PLACE_HALO]
-add_pdn_stripe -grid tag_macros -layer M5 -width $PDN_M5_WIDTH -pitch $PDN_TAG_M5_PITCH -offset $PDN_TAG_M5_OFFSET
-add_pdn_connect -grid tag_macros -layers {M4 M5}
-add_pdn_connect -grid tag_macros -layers {M5 M6}
+add_pdn_connect -grid macros -layers {M4 M5}
 
 pdngen
 

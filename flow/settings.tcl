@@ -110,8 +110,6 @@ set PDN_M6_OFFSET           2.7
 set PDN_M7_WIDTH            0.544
 set PDN_M7_PITCH            10.8
 set PDN_M7_OFFSET           2.4
-set PDN_TAG_M5_PITCH        1.08
-set PDN_TAG_M5_OFFSET       0.27
 set PDN_M6_SHARE_MAX        15.0
 set PDN_M7_SHARE_MAX        25.0
 set PDN_V6_CUT_PITCH        {0.34 0.08}
