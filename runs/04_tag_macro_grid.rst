@@ -32,10 +32,12 @@ form, M5 straps at 1.08 um joined to M6, routed clean (setup +5.8 ps, hold
     FAIL  ir   fail drop/VDD: 13.188 % (at most 3), 92.3 mV at u_window_lookup.gen_way[4].tag_array.memory (12.121, 233.28)
                fail drop/VSS: 14.453 % (at most 3), 101 mV at u_window_lookup.gen_way[2].tag_array.memory (56.509, 214.752)
 
-A macro grid keeps the core grid's straps off its macros and their halos,
-so the new M5 straps over each macro found no core M6 strap to join, and
-the towers hung on their M4 pins alone. The change was taken back, and run
-3 stays the layout of record.
+The worst nodes are again the tag and metadata macros, now at three times
+the drop. The most likely cause, not yet confirmed by a look at the vias,
+is that the macro grid's M5-M6 connection only joins shapes of its own
+grid, which has no M6, while the core grid's M5 straps over those macros
+gave way to the macro grid's; the towers then hang on their M4 pins. The
+change was taken back, and run 3 stays the layout of record.
 
 ==============  ========  ========
 Figure          Run 3     Run 4
