@@ -20,14 +20,16 @@ buffers and the tree, without macros, fill or taps.
 
 The runs are as follows.
 
-====  =========  ==========  =========  ========  ========  ========  =====  ============  ========================================
-Run   Commit     Stage       WNS (ps)   TNS (ps)  Hold (ps) Overflow  DRC    Area (um2)    Record
-====  =========  ==========  =========  ========  ========  ========  =====  ============  ========================================
-1     91cba89    finish      -16.9      -58.8     +12.3     0         0      13,377        01_first_route.rst
-2     894f7ad    finish      +5.3       0         +12.3     0         0      13,305        02_first_signoff.rst
-3     a4b2276    finish      +6.3       0         +12.4     0         0      13,273        03_scan_enable_and_tech.rst
-====  =========  ==========  =========  ========  ========  ========  =====  ============  ========================================
+====  ========  =======  =========  =========  ==========  =========  ====  ===========  ============================
+Run   Commit    Stage    WNS (ps)   TNS (ps)   Hold (ps)   Overflow   DRC   Area (um2)   Record
+====  ========  =======  =========  =========  ==========  =========  ====  ===========  ============================
+1     91cba89   finish   -16.9      -58.8      +12.3       0          0     13,377       01_first_route.rst
+2     894f7ad   finish   +5.3       0          +12.3       0          0     13,305       02_first_signoff.rst
+3     a4b2276   finish   +6.3       0          +12.4       0          0     13,273       03_scan_enable_and_tech.rst
+4     751b0f5   finish   +5.8       0          +12.4       0          0     13,311       04_tag_macro_grid.rst
+====  ========  =======  =========  =========  ==========  =========  ====  ===========  ============================
 
 Run 1 ran the flow scripts by hand on the netlist of commit 91cba89, before
-the Makefile drove them; runs 2 and 3 are ``make views`` from a clean
-build folder.
+the Makefile drove them; runs 2 to 4 are ``make views`` from a clean
+build folder. Run 4's grid change was taken back, and run 3 is the layout
+of record.
