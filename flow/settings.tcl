@@ -102,10 +102,10 @@ set PIN_GROUPS {
 
 set PDN_RAIL_WIDTH          0.018
 set PDN_M5_WIDTH            0.12
-set PDN_M5_PITCH            5.4
+set PDN_M5_PITCH            2.7
 set PDN_M5_OFFSET           1.35
 set PDN_M6_WIDTH            0.288
-set PDN_M6_PITCH            10.8
+set PDN_M6_PITCH            5.4
 set PDN_M6_OFFSET           2.7
 set PDN_M7_WIDTH            0.544
 set PDN_M7_PITCH            10.8
