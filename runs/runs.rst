@@ -27,9 +27,11 @@ Run   Commit    Stage    WNS (ps)   TNS (ps)   Hold (ps)   Overflow   DRC   Area
 2     894f7ad   finish   +5.3       0          +12.3       0          0     13,305       02_first_signoff.rst
 3     a4b2276   finish   +6.3       0          +12.4       0          0     13,273       03_scan_enable_and_tech.rst
 4     751b0f5   finish   +5.8       0          +12.4       0          0     13,311       04_tag_macro_grid.rst
+5     f00c150   finish   +5.2       0          +10.4       0          0     13,340       05_denser_straps.rst
 ====  ========  =======  =========  =========  ==========  =========  ====  ===========  ============================
 
 Run 1 ran the flow scripts by hand on the netlist of commit 91cba89, before
 the Makefile drove them; runs 2 to 4 are ``make views`` from a clean
-build folder. Run 4's grid change was taken back, and run 3 is the layout
-of record.
+build folder. Run 4's grid change was taken back. Run 3 has the last full
+sign-off run; run 5, with denser straps, is what the flow builds now, and
+only its power and IR checks have run.
