@@ -24,5 +24,18 @@ Standard cells (no fill, taps)   86,223    85,990
 SLVT share of instances          1.5%      1.8%
 ===============================  ========  ========
 
-The full sign-off run on this layout is recorded in the README and in
-runs/signoff.csv.
+The sign-off run on this layout, with the bench of commit e8451d3, gave:
+
+::
+
+    PASS  bench, coverage, mutants (29 of 30 drawn, 20 of 20 control), gatesim (24 of 24)
+    PASS  equiv, rtl, structure, crossings, size
+    PASS  placement, macros, grid, routing, lvs, drc (95 of 475 windows)
+    PASS  parasitics, electrical (13 of 13), slack (36 of 36), corners, power
+    FAIL  ir   fail drop/VDD: 4.9934 % (at most 3), 35 mV at u_window_lookup.gen_way[7].meta_array.memory
+               fail drop/VSS: 5.0776 % (at most 3), 35.5 mV at u_window_lookup.gen_way[0].tag_array.memory
+
+Worst slack at sign-off: setup +11.7 ps (func, SS), hold +11.4 ps (FF);
+power 129 mW. The clocks, sdc, constrained, exceptions, goals and record
+checks had not ended when this record was written. The drop is taken up in
+runs 4 and 5.

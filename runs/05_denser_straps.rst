@@ -33,7 +33,7 @@ Figure                          Run 3     Run 5
 ==============================  ========  ========
 Worst static drop (mV)          35.5      11.4
 Worst static drop (%)           5.08      1.63
-Power (mW)                      128.5     129.9
+Power (mW)                      129       129.9
 WNS, flow (ps)                  +6.3      +5.2
 Hold, flow (ps)                 +12.4     +10.4
 M6 strap share                  7.1%      14.0%
