@@ -173,7 +173,7 @@ to M7 over its whole area, so no core signal crosses it.
      - Timing abstract of the routed block with extracted parasitics, in
        ``func`` mode, one corner a file. Port drivers are left out, so the
        core's own drivers count.
-     - SS 0.63 V 100 C, TT 0.70 V 25 C, FF 0.77 V 0 C
+     - SS and FF (no typical view is written yet)
    * - Netlist
      - Verilog of the routed block, scan chains stitched.
      - One
@@ -196,8 +196,8 @@ follows.
 =======================================  =======  ====================================
 Ports                                    Clock    Chains
 =======================================  =======  ====================================
-``scan_in[27:0]``, ``scan_out[27:0]``    clk      28 core chains of at most 650 flops
-``scan_in[28]``, ``scan_out[28]``        hclk     One fabric chain of about 150 flops
+``scan_in[27:0]``, ``scan_out[27:0]``    clk      28 core chains of 579 or 580 flops
+``scan_in[28]``, ``scan_out[28]``        hclk     One fabric chain of 94 flops
 =======================================  =======  ====================================
 
 In shift mode ``scan_en`` is 1 and the tester drives ``clk`` and ``hclk`` at
