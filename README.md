@@ -64,7 +64,10 @@ simulation and equivalence tools listed with their versions in
 [tools/README.rst](tools/README.rst), and OpenROAD (pictures), KLayout (GDS
 merge), Verilator and Python 3 with the klayout module (`$PYTHON_EXE`). The
 ASAP7 platform is read from `$FLOW_HOME/platforms/asap7`; the seven-layer
-technology is built from it into `build/tech` by `flow/make_tech.py`.
+technology is built from it into `build/tech` by `flow/make_tech.py`. Besides
+M8, M9, V7 and V8, that script also leaves V9 and Pad out of the technology
+LEF, since their only vias start on M9 and the router's checker stops on a
+cut layer without vias; no GDS layer or deck changes.
 
 ## Use
 
