@@ -40,5 +40,7 @@ M6 strap share                  7.1%      14.0%
 Standard cells (no fill, taps)  85,990    86,012
 ==============================  ========  ========
 
-Not yet run on run 5: every other check of the sign-off command. The
+A whole sign-off run on run 5 was started after this record; bench, coverage,
+equiv, rtl, structure, crossings, placement, macros, grid, LVS and power
+had passed when the record was written, and the rest had not ended. The
 flow at the commit of this record builds run 5.

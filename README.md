@@ -23,8 +23,11 @@ against 3%, at the tag and metadata towers. Its clocks, sdc, constrained,
 exceptions, goals and record checks were still running; the early run
 (`make early`) passes sdc, constrained and exceptions on the synthesized
 netlist in both modes. The flow now builds run 5 (commit f00c150), whose denser
-M5 and M6 straps bring the drop to 1.63%; on run 5 only the power and IR
-checks have run so far, and both pass. The remaining open items are in
+M5 and M6 straps bring the drop to 1.63%. Its own sign-off run was under
+way at this writing: IR (on its own) and bench, coverage, equiv, rtl,
+structure, crossings, placement, macros, grid, LVS and power had passed;
+slack, electrical, routing, DRC, gatesim, mutants and the timing audits
+had not ended. The remaining open items are in
 [signoff/pending](signoff/pending). The RTL is frozen at commit 940fa80
 (section "RTL freeze" below).
 
@@ -101,9 +104,9 @@ new folder. A stage is redone when the content of its inputs changes.
 Open items are listed in [signoff/pending](signoff/pending), each with its
 figure and cause:
 
-- The sign-off of run 5 (the flow's present grid) has run only its power
-  and IR checks; run 3, with the last whole sign-off run, fails static IR
-  drop (5.0% and 5.1%).
+- The sign-off of run 5 (the flow's present grid) had not ended at this
+  writing (see Status); run 3, with the last whole sign-off run, fails
+  static IR drop (5.0% and 5.1%).
 - `make ci` takes about 100 minutes, against the 30-minute aim: the
   mutants alone take about an hour.
 - The four-state reset runs (`make xcheck`) have not been seen to fail on
