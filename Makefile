@@ -253,8 +253,12 @@ equiv-final: finish
 ci: ci-function check-layers-fail check-layers views ci-gate ci-gate-fail early-placed \
     check-floorplan check-floorplan-fail equiv-final
 
+# Cores for the sign-off command, and extra flags such as --record
+SIGNOFF_JOBS  ?= 8
+SIGNOFF_FLAGS ?=
+
 signoff: views $(OWN_CHECKS)
-	signoff run $(SIGNOFF_TOML) --out $(SIGNOFF_DIR)/$(DESIGN)
+	signoff run $(SIGNOFF_TOML) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)/$(DESIGN)
 
 ci-flow: check-layers-fail check-layers synth equiv early
 
