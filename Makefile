@@ -17,6 +17,8 @@ PYTHON      ?= $(or $(PYTHON_EXE),python3)
 FLOW_HOME   ?= /opt/orfs/flow
 PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
 SIGNOFF_TOML = signoff/$(DESIGN).toml
+SIGNOFF_JOBS ?= 8
+SIGNOFF_FLAGS ?=
 
 BUILD_DIR    = build
 TECH_DIR     = $(BUILD_DIR)/tech
@@ -55,7 +57,7 @@ endef
         check-floorplan check-floorplan-fail early-placed \
         scan-sim scan-sim-fail check-vt check-vt-fail check-utilization \
         check-utilization-fail xcheck \
-        test ci ci-function ci-gate ci-gate-fail equiv-final signoff ci-flow clean
+        test ci ci-function ci-layout ci-gate ci-gate-fail equiv-final signoff ci-flow clean
 
 all: layout
 
@@ -168,7 +170,7 @@ check-floorplan-fail: place
 	echo "check-floorplan-fail: bad settings rejected as expected"
 
 early-placed: place
-	signoff run $(SIGNOFF_TOML) --early $(LAYOUT_DIR)/2_place.def --out $(SIGNOFF_DIR)/early-placed
+	signoff run $(SIGNOFF_TOML) -j $(SIGNOFF_JOBS) --early $(LAYOUT_DIR)/2_place.def --out $(SIGNOFF_DIR)/early-placed
 
 # ----------------------------------------------------------------------------
 # Scan shift and layout share checks
@@ -228,7 +230,7 @@ test:
 # ----------------------------------------------------------------------------
 
 ci-function:
-	signoff run $(SIGNOFF_TOML) --only lock,design,bench,mutants,coverage --out $(SIGNOFF_DIR)/ci-function
+	signoff run $(SIGNOFF_TOML) -j $(SIGNOFF_JOBS) --only lock,design,bench,mutants,coverage --out $(SIGNOFF_DIR)/ci-function
 
 # Routed database: placement, supplies, unrouted nets and slack against
 # signoff/pending
@@ -250,12 +252,16 @@ ci-gate-fail: finish
 equiv-final: finish
 	$(MAKE) equiv EQUIV_NETLIST=$(LAYOUT_DIR)/7_finish.v
 
-ci: ci-function check-layers-fail check-layers views ci-gate ci-gate-fail early-placed \
-    check-floorplan check-floorplan-fail equiv-final
+# The bench, its mutants and coverage run beside the layout, on the cores
+# that the layout leaves free.
+CI_FUNCTION_JOBS ?= 7
 
-# Cores for the sign-off command, and extra flags such as --record
-SIGNOFF_JOBS  ?= 8
-SIGNOFF_FLAGS ?=
+ci:
+	$(MAKE) -j 2 ci-function ci-layout SIGNOFF_JOBS=$(CI_FUNCTION_JOBS)
+
+ci-layout:
+	$(MAKE) -j 1 check-layers-fail check-layers views ci-gate ci-gate-fail early-placed \
+	  check-floorplan check-floorplan-fail equiv-final
 
 signoff: views $(OWN_CHECKS)
 	signoff run $(SIGNOFF_TOML) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)/$(DESIGN)
