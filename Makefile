@@ -54,7 +54,7 @@ endef
         floorplan place cts groute route eco finish views layout \
         check-floorplan check-floorplan-fail early-placed \
         scan-sim scan-sim-fail check-vt check-vt-fail check-utilization \
-        check-utilization-fail xcheck \
+        check-utilization-fail xcheck xcheck-fail \
         test ci ci-function ci-gate ci-gate-fail equiv-final signoff ci-flow clean
 
 all: layout
@@ -209,12 +209,16 @@ check-utilization-fail: tech
 
 # Four-state runs of the bench around each reset: no control output unknown
 xcheck:
-	for run in "+test=core_reset" "+test=fabric_reset"; do \
-	  $(SIM) -f tb/bench.f --top macro_op_cache_tb $(SIM_THREAD_FLAGS) $$run +period_ns=0.909 2>&1 | tee $(BUILD_DIR)/xcheck.log | tail -n 1 | grep -qx "BENCH PASS"; \
-	done
+	SIM="$(SIM)" SIM_THREAD_FLAGS="$(SIM_THREAD_FLAGS)" tests/xcheck/run_xcheck.sh rtl $(BUILD_DIR)/xcheck
+
+# The reset runs must fail on a copy of the RTL with one register's reset
+# removed (ahb_hresp's error_second_q).
+xcheck-fail:
+	SIM="$(SIM)" SIM_THREAD_FLAGS="$(SIM_THREAD_FLAGS)" tests/xcheck/lose_reset.sh
 
 OWN_CHECKS = check-layers check-floorplan check-utilization check-vt scan-sim xcheck \
-             check-layers-fail check-floorplan-fail check-utilization-fail check-vt-fail scan-sim-fail
+             check-layers-fail check-floorplan-fail check-utilization-fail check-vt-fail scan-sim-fail \
+             xcheck-fail
 
 # ----------------------------------------------------------------------------
 # Sign-off
