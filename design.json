@@ -70,15 +70,15 @@
       "+test=workload",
       "+test=random +seed=1",
       "+test=random +seed=2",
+      "+test=random_frontend +seed=1",
+      "+test=random_frontend +seed=2",
       "+test=core_reset",
       "+test=fabric_reset",
-      "+test=flush",
+      "+test=flush +then=passthrough",
       "+test=mispredict",
       "+test=fill_evict",
       "+test=debug",
-      "+test=hold_alias",
-      "+test=miss_order",
-      "+test=passthrough"
+      "+test=hold_alias +then=miss_order"
     ]
   },
   "spec": "doc/specification.rst",
