@@ -94,7 +94,7 @@ new folder. A stage is redone when the content of its inputs changes.
 | `constraints/` | SDC of the functional and scan-shift modes |
 | `flow/` | Technology build, floorplan, grid, scan, placement, clock tree, routing, ECO and finishing stages, and their checks |
 | `tools/` | Everything that names a tool: commands, synthesis script, equivalence job, log excerpts |
-| `scripts/`, `tests/` | Own checks (SLVT share, utilization, scan shift simulation) and their failing inputs |
+| `scripts/`, `tests/` | Own checks (SLVT share, utilization, scan shift simulation, four-state reset runs) and their failing inputs |
 | `signoff/` | Sign-off configuration, locked limits and the list of open items |
 | `doc/` | Design specification, interface specification, design review, integration notes |
 | `runs/` | Run table, run records, sign-off figures and the layout picture |
@@ -109,8 +109,19 @@ figure and cause:
   static IR drop (5.0% and 5.1%).
 - `make ci` takes about 100 minutes, against the 30-minute aim: the
   mutants alone take about an hour.
-- The four-state reset runs (`make xcheck`) have not been seen to fail on
-  a bad input; a lost reset of the outstanding-miss register, tried as one, passed.
+- The four-state reset runs (`make xcheck`) fail on a copy of the RTL
+  without the reset of `error_second_q` (`make xcheck-fail`), but they
+  still pass when any one of 34 of the 75 assignments in reset branches is
+  removed. Judged from the RTL, most of these registers are reloaded from
+  cleared state in the first cycles after the reset, while the walk keeps
+  the ports closed, or are read only under a valid bit that the reset
+  clears, but this was not proved one by one. The outstanding-miss flags
+  (`outstanding_q`) are among them, and no input sequence can show their
+  lost reset. A flag only turns a hit of its thread into a cancelled
+  window, which behaves at the ports as a miss. After a core reset the walk
+  leaves no valid line, so every lookup of a thread misses until a fill of
+  that thread ends, and the last beat of that fill, or a flush of the
+  thread, sets the flag to a value that does not depend on the old one.
 - The SRAM views are typical-only fakeram models, so every path and power
   figure through the 24 macros is an estimate, as the sign-off command
   notes.
@@ -120,9 +131,11 @@ figure and cause:
 Weaknesses found while verifying and not yet removed: one mutant (extra
 queue-bank writes past the write pointer) changes only `rename_uop` in
 slots presented with `rename_valid` low, which the interface specification
-leaves unspecified, so no test can see it; random runs are dominated by
-cancelled windows, since the stimulus keeps fetching a thread with an
-outstanding miss.
+leaves unspecified, so no test can see it. The runs `+test=random` are
+dominated by cancelled windows (about 65% of lookups), since their
+stimulus keeps fetching a thread with an outstanding miss. The runs
+`+test=random_frontend` stop a thread at its miss, as a front end does,
+and give about 65% hits and 17% cancelled windows.
 
 ## RTL freeze
 
