@@ -51,7 +51,8 @@ define stamped
 endef
 
 .PHONY: all tech check-layers check-layers-fail synth equiv early \
-        floorplan place cts groute route eco finish views layout \
+        floorplan place cts groute route eco finish views views-steps layout \
+        check-supply-pins-fail \
         check-floorplan check-floorplan-fail early-placed \
         scan-sim scan-sim-fail check-vt check-vt-fail check-utilization \
         check-utilization-fail xcheck \
@@ -131,21 +132,59 @@ finish: eco
 
 layout: finish
 
-# Abstract and timing views, one session a corner; 7_finish has already
-# merged the GDS against the seven-layer technology.
-VIEW_CORNERS   = slow fast
-PICTURE_STAGES = 1_floorplan 2_place 7_finish
+# ----------------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------------
+
+VIEWS_DIR       = $(BUILD_DIR)/views
+VIEW_CORNERS    = slow fast
+PICTURE_STAGES  = 1_floorplan 2_place 7_finish
+VIEW_FILES      = $(DESIGN).gds $(DESIGN).lef $(DESIGN).v \
+                  $(foreach corner,$(VIEW_CORNERS),$(DESIGN)_$(corner).lib $(DESIGN)_$(corner).spef) \
+                  $(DESIGN)_func.sdc $(DESIGN)_shift.sdc
+
+export VIEWS_DIR
+
+# The views and their checks run at VIEW_THREADS. THREADS is part of every
+# stage stamp, so another value there would redo the layout.
+VIEW_THREADS ?= $(THREADS)
 
 views: finish
+	$(MAKE) --no-print-directory THREADS=$(VIEW_THREADS) views-steps
+
+# The Liberty views and the LEF come from the finished database, one session a
+# corner. The GDS, netlist and parasitics are those that 7_finish wrote, with
+# the GDS merged against the seven-layer technology.
+views-steps:
+	rm -rf $(VIEWS_DIR)
+	mkdir -p $(VIEWS_DIR)
+	rm -f $(LAYOUT_DIR)/$(DESIGN).lef $(foreach corner,$(VIEW_CORNERS),$(LAYOUT_DIR)/$(DESIGN)_$(corner).lib)
 	for corner in $(VIEW_CORNERS); do \
 	  VIEW_CORNER=$$corner $(PNR) flow/7_finish.tcl 2>&1 | tee $(LAYOUT_DIR)/views_$$corner.log; \
+	  cp $(LAYOUT_DIR)/$(DESIGN)_$$corner.lib $(VIEWS_DIR)/; \
+	  cp $(LAYOUT_DIR)/7_finish_$$corner.spef $(VIEWS_DIR)/$(DESIGN)_$$corner.spef; \
 	done
+	cp $(LAYOUT_DIR)/$(DESIGN).lef $(LAYOUT_DIR)/$(DESIGN).gds $(VIEWS_DIR)/
+	cp $(LAYOUT_DIR)/7_finish.v $(VIEWS_DIR)/$(DESIGN).v
+	cp $(SDC_FUNC) $(SDC_SHIFT) $(VIEWS_DIR)/
 	$(PYTHON) flow/check_layers.py --platform $(PLATFORM_DIR) \
-	  $(LAYOUT_DIR)/7_finish.def $(LAYOUT_DIR)/$(DESIGN).gds $(LAYOUT_DIR)/$(DESIGN).lef
+	  $(LAYOUT_DIR)/7_finish.def $(VIEWS_DIR)/$(DESIGN).gds $(VIEWS_DIR)/$(DESIGN).lef
+	$(PYTHON) flow/check_supply_pins.py $(VIEWS_DIR)/$(DESIGN).lef --macro $(DESIGN) --layer M7
 	for stage in $(PICTURE_STAGES); do \
 	  DEF=$(LAYOUT_DIR)/$$stage.def PNG=$(LAYOUT_DIR)/$$stage.png TECH_DIR=$(TECH_DIR) QT_QPA_PLATFORM=offscreen \
 	    openroad -exit -no_init -no_splash flow/picture.tcl; \
 	done
+	$(PYTHON) scripts/write_manifest.py --folder $(VIEWS_DIR) --design $(DESIGN) $(VIEW_FILES)
+
+# The check must reject a LEF whose ground pin stays on the M4 rails.
+check-supply-pins-fail:
+	@status=0; \
+	$(PYTHON) flow/check_supply_pins.py tests/cases/supply_off_straps.lef --macro strap_stub --layer M7 || status=$$?; \
+	if [ $$status -ne 1 ]; then \
+	  echo "check-supply-pins-fail: expected exit 1 on tests/cases/supply_off_straps.lef, got $$status"; \
+	  exit 1; \
+	fi; \
+	echo "check-supply-pins-fail: supply_off_straps.lef rejected as expected"
 
 # ----------------------------------------------------------------------------
 # Floorplan and scan targets
@@ -214,7 +253,8 @@ xcheck:
 	done
 
 OWN_CHECKS = check-layers check-floorplan check-utilization check-vt scan-sim xcheck \
-             check-layers-fail check-floorplan-fail check-utilization-fail check-vt-fail scan-sim-fail
+             check-layers-fail check-floorplan-fail check-utilization-fail check-vt-fail scan-sim-fail \
+             check-supply-pins-fail
 
 # ----------------------------------------------------------------------------
 # Sign-off
@@ -250,8 +290,8 @@ ci-gate-fail: finish
 equiv-final: finish
 	$(MAKE) equiv EQUIV_NETLIST=$(LAYOUT_DIR)/7_finish.v
 
-ci: ci-function check-layers-fail check-layers views ci-gate ci-gate-fail early-placed \
-    check-floorplan check-floorplan-fail equiv-final
+ci: ci-function check-layers-fail check-layers views check-supply-pins-fail ci-gate ci-gate-fail \
+    early-placed check-floorplan check-floorplan-fail equiv-final
 
 # Cores for the sign-off command, and extra flags such as --record
 SIGNOFF_JOBS  ?= 8
@@ -263,4 +303,4 @@ signoff: views $(OWN_CHECKS)
 ci-flow: check-layers-fail check-layers synth equiv early
 
 clean:
-	rm -rf $(TECH_DIR) $(SYNTH_DIR) $(LAYOUT_DIR) $(SIGNOFF_DIR)
+	rm -rf $(TECH_DIR) $(SYNTH_DIR) $(LAYOUT_DIR) $(VIEWS_DIR) $(SIGNOFF_DIR)
