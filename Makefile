@@ -52,7 +52,8 @@ endef
 
 .PHONY: all tech check-layers check-layers-fail synth equiv early \
         floorplan place cts groute route eco finish views views-steps layout \
-        check-supply-pins-fail \
+        check-supply-pins-fail check-abstract check-abstract-steps \
+        check-abstract-fail check-abstract-fail-steps \
         check-floorplan check-floorplan-fail early-placed \
         scan-sim scan-sim-fail check-vt check-vt-fail check-utilization \
         check-utilization-fail xcheck \
@@ -103,9 +104,13 @@ early: synth
 # Layout stages
 # ----------------------------------------------------------------------------
 
+# Scripts that only read the finished layout stay out of the stage stamps, so
+# that a change to them does not redo the layout.
+READ_ONLY_TCL = flow/check_abstract.tcl
+
 # $(call stage,NAME,PREVIOUS DATABASE OR NONE)
 define stage
-	$(call stamped,$(LAYOUT_DIR)/$(1).odb,flow/$(1).tcl flow/settings.tcl $(filter-out $(wildcard flow/[0-9]_*.tcl),$(wildcard flow/*.tcl)) flow/merge_gds.py $(2) $(SDC_FUNC) $(SDC_SHIFT),THREADS=$(THREADS), \
+	$(call stamped,$(LAYOUT_DIR)/$(1).odb,flow/$(1).tcl flow/settings.tcl $(filter-out $(wildcard flow/[0-9]_*.tcl) $(READ_ONLY_TCL),$(wildcard flow/*.tcl)) flow/merge_gds.py $(2) $(SDC_FUNC) $(SDC_SHIFT),THREADS=$(THREADS), \
 	  $(PNR) flow/$(1).tcl 2>&1 | tee $(LAYOUT_DIR)/$(1).log)
 endef
 
@@ -137,20 +142,24 @@ layout: finish
 # ----------------------------------------------------------------------------
 
 VIEWS_DIR       = $(BUILD_DIR)/views
+ABSTRACT_DIR    = $(BUILD_DIR)/abstract
 VIEW_CORNERS    = slow fast
 PICTURE_STAGES  = 1_floorplan 2_place 7_finish
 VIEW_FILES      = $(DESIGN).gds $(DESIGN).lef $(DESIGN).v \
                   $(foreach corner,$(VIEW_CORNERS),$(DESIGN)_$(corner).lib $(DESIGN)_$(corner).spef) \
                   $(DESIGN)_func.sdc $(DESIGN)_shift.sdc
+SIGNOFF_REPORTS ?= $(SIGNOFF_DIR)/$(DESIGN)
 
-export VIEWS_DIR
+export VIEWS_DIR SIGNOFF_REPORTS
 
 # The views and their checks run at VIEW_THREADS. THREADS is part of every
 # stage stamp, so another value there would redo the layout.
 VIEW_THREADS ?= $(THREADS)
 
 views: finish
-	$(MAKE) --no-print-directory THREADS=$(VIEW_THREADS) views-steps
+check-abstract check-abstract-fail: views
+views check-abstract check-abstract-fail:
+	$(MAKE) --no-print-directory THREADS=$(VIEW_THREADS) $@-steps
 
 # The Liberty views and the LEF come from the finished database, one session a
 # corner. The GDS, netlist and parasitics are those that 7_finish wrote, with
@@ -185,6 +194,49 @@ check-supply-pins-fail:
 	  exit 1; \
 	fi; \
 	echo "check-supply-pins-fail: supply_off_straps.lef rejected as expected"
+
+# ----------------------------------------------------------------------------
+# Timing abstract against the flat block
+# ----------------------------------------------------------------------------
+
+# At each corner the wrapper through the view is timed first, then the flat
+# block, whose session compares the two. Both corners run before the verdict.
+check-abstract-steps:
+	mkdir -p $(ABSTRACT_DIR)
+	@status=0; \
+	for corner in $(VIEW_CORNERS); do \
+	  CHECK_CORNER=$$corner CHECK_SIDE=abstract CHECK_DIR=$(ABSTRACT_DIR) BLOCK_LIB=$(VIEWS_DIR)/$(DESIGN)_$$corner.lib \
+	    BLOCK_NETLIST=$(VIEWS_DIR)/$(DESIGN).v $(PNR) flow/check_abstract.tcl 2>&1 \
+	    | tee $(ABSTRACT_DIR)/abstract_$$corner.log || status=1; \
+	  CHECK_CORNER=$$corner CHECK_SIDE=flat CHECK_DIR=$(ABSTRACT_DIR) $(PNR) flow/check_abstract.tcl 2>&1 \
+	    | tee $(ABSTRACT_DIR)/flat_$$corner.log || status=1; \
+	done; \
+	exit $$status
+
+# The comparison must reject the slow view at the fast corner, and a fast view
+# whose setup arcs are all 5 ps longer.
+check-abstract-fail-steps:
+	mkdir -p $(ABSTRACT_DIR)/shifted
+	$(PYTHON) tests/abstract/shift_setup_arcs.py $(VIEWS_DIR)/$(DESIGN)_fast.lib $(ABSTRACT_DIR)/shifted/$(DESIGN)_fast.lib --ps 5
+	@for case in slow_at_fast:$(VIEWS_DIR)/$(DESIGN)_slow.lib shifted:$(ABSTRACT_DIR)/shifted/$(DESIGN)_fast.lib; do \
+	  folder=$(ABSTRACT_DIR)/$${case%%:*}; \
+	  mkdir -p $$folder; \
+	  status=0; \
+	  CHECK_CORNER=fast CHECK_SIDE=abstract CHECK_DIR=$$folder BLOCK_LIB=$${case#*:} BLOCK_NETLIST=$(VIEWS_DIR)/$(DESIGN).v \
+	    $(PNR) flow/check_abstract.tcl > $$folder/abstract_fast.log 2>&1 || status=$$?; \
+	  if [ $$status -ne 0 ]; then \
+	    echo "check-abstract-fail: the wrapper of case $${case%%:*} did not time, exit $$status"; \
+	    exit 1; \
+	  fi; \
+	  CHECK_CORNER=fast CHECK_SIDE=flat CHECK_DIR=$$folder \
+	    $(PNR) flow/check_abstract.tcl > $$folder/flat_fast.log 2>&1 || status=$$?; \
+	  grep "check abstract: FAIL" $$folder/flat_fast.log | head -n 3; \
+	  if [ $$status -ne 1 ]; then \
+	    echo "check-abstract-fail: expected exit 1 on case $${case%%:*}, got $$status"; \
+	    exit 1; \
+	  fi; \
+	  echo "check-abstract-fail: case $${case%%:*} rejected as expected"; \
+	done
 
 # ----------------------------------------------------------------------------
 # Floorplan and scan targets
@@ -252,9 +304,9 @@ xcheck:
 	  $(SIM) -f tb/bench.f --top macro_op_cache_tb $(SIM_THREAD_FLAGS) $$run +period_ns=0.909 2>&1 | tee $(BUILD_DIR)/xcheck.log | tail -n 1 | grep -qx "BENCH PASS"; \
 	done
 
-OWN_CHECKS = check-layers check-floorplan check-utilization check-vt scan-sim xcheck \
+OWN_CHECKS = check-layers check-floorplan check-utilization check-vt scan-sim xcheck check-abstract \
              check-layers-fail check-floorplan-fail check-utilization-fail check-vt-fail scan-sim-fail \
-             check-supply-pins-fail
+             check-supply-pins-fail check-abstract-fail
 
 # ----------------------------------------------------------------------------
 # Sign-off
@@ -290,8 +342,8 @@ ci-gate-fail: finish
 equiv-final: finish
 	$(MAKE) equiv EQUIV_NETLIST=$(LAYOUT_DIR)/7_finish.v
 
-ci: ci-function check-layers-fail check-layers views check-supply-pins-fail ci-gate ci-gate-fail \
-    early-placed check-floorplan check-floorplan-fail equiv-final
+ci: ci-function check-layers-fail check-layers views check-supply-pins-fail check-abstract \
+    check-abstract-fail ci-gate ci-gate-fail early-placed check-floorplan check-floorplan-fail equiv-final
 
 # Cores for the sign-off command, and extra flags such as --record
 SIGNOFF_JOBS  ?= 8
@@ -303,4 +355,4 @@ signoff: views $(OWN_CHECKS)
 ci-flow: check-layers-fail check-layers synth equiv early
 
 clean:
-	rm -rf $(TECH_DIR) $(SYNTH_DIR) $(LAYOUT_DIR) $(VIEWS_DIR) $(SIGNOFF_DIR)
+	rm -rf $(TECH_DIR) $(SYNTH_DIR) $(LAYOUT_DIR) $(VIEWS_DIR) $(ABSTRACT_DIR) $(SIGNOFF_DIR)
