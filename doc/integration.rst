@@ -151,41 +151,105 @@ to M7 over its whole area, so no core signal crosses it.
 7 Hand-off views
 ================
 
-``make views`` builds the views below from the routed database.
+``make views`` builds every view of the routed block into one folder,
+``build/views``. It checks the GDS and LEF there for shapes on M8, M9, V7 and
+V8, and the LEF for ``VDD`` and ``VSS`` pins on the M7 straps. The folder
+holds the files below.
 
 .. list-table::
    :header-rows: 1
-   :widths: 14 56 30
+   :widths: 12 30 42 16
 
    * - View
+     - File
      - Content
      - Corners or modes
    * - GDS
+     - ``macro_op_cache.gds``
      - The block's layout with its standard cells. The 24 SRAM macros are
        references to the kit's ``fakeram7`` cells, for which the kit has
        abstracts only.
      - One
    * - LEF
-     - Abstract: outline, signal pins, supply pins on M7, obstructions on M1
-       to M7.
+     - ``macro_op_cache.lef``
+     - Abstract: outline, signal pins, ``VDD`` and ``VSS`` as 17 vertical
+       M7 straps each, obstructions on M1 to M7.
      - One
    * - Liberty
+     - ``macro_op_cache_slow.lib``, ``macro_op_cache_fast.lib``
      - Timing abstract of the routed block with extracted parasitics, in
-       ``func`` mode, one corner a file. Port drivers are left out, so the
-       core's own drivers count.
+       ``func`` mode, each corner written in a session of its own. Port
+       drivers are left out, so the core's own drivers count.
      - SS and FF (no typical view is written yet)
    * - Netlist
+     - ``macro_op_cache.v``
      - Verilog of the routed block, scan chains stitched.
      - One
    * - SPEF
-     - Parasitics of the routed block. The kit has one RC set.
-     - One
+     - ``macro_op_cache_slow.spef``, ``macro_op_cache_fast.spef``
+     - Parasitics of the routed block. The kit has one RC set, so both
+       files are the same.
+     - SS and FF
    * - SDC
-     - The block's constraints.
+     - ``macro_op_cache_func.sdc``, ``macro_op_cache_shift.sdc``
+     - The block's own constraints. They read the sign-off command's helper
+       for the mean clock arrival.
      - ``func`` and ``shift``
+   * - Manifest
+     - ``manifest.txt``
+     - Size and SHA-256 of each file above, and the commit that built them,
+       marked ``-dirty`` when the work tree had changes.
+     -
 
 The SRAM macros have typical timing views only, so arcs through them are
 estimates at every corner.
+
+7.1 Timing abstract against the flat block
+------------------------------------------
+
+``make check-abstract`` times, at each corner, a wrapper with one instance
+of the block through its Liberty view, and the flat routed block with its
+SPEF. Both read the functional SDC, so the wrapper's ports get the block's
+own clocks, port delays, loads and driving cells. The worst slack of each
+port group of the limits is compared, for each clock and for input and
+output setup and hold. A difference must be explained by the parts below
+to within 2 ps, or the check fails.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 54 30
+
+   * - Part
+     - Cause
+     - Size
+   * - Reference
+     - The flat block counts port delays from a register near the mean clock
+       arrival, the reference pin that the SDC finds. The wrapper has no
+       register, so it counts them from the clock edge at its port.
+     - ``clk``: 431 ps late and 364 early at SS, 233 and 200 at FF
+   * - CRPR
+     - The flat block takes back the clock path that the reference register
+       shares with the register that drives an output.
+     - Up to 32 ps at SS and 8 at FF
+   * - Own clock
+     - The driving cell on the clock port sees the view's pin capacitance
+       (9.6 fF on ``clk``) in the wrapper, and the routed clock net in the
+       flat block.
+     - 1.3 to 2.1 ps
+
+After these parts no group differed by more than 1.3 ps at either corner.
+The check has no generated clock to account for, since the block has none.
+
+A top that times the block through its Liberty view must therefore count
+the port budgets of section 3 from the block's mean clock arrival, not from
+the clock pin. The view's arcs hold the insertion delay.
+
+The bound on ``rst_n`` (``set_max_delay -ignore_clock_latency``) is the one
+path that the view cannot carry. Its setup arc holds the clock tree inside
+the block, 378 ps at SS and 204 ps at FF, so a top that applies the same
+bound through the view sees that much more slack than the flat block has.
+In the flat block the bound leaves 842 ps at SS. The check takes this part
+from the flat block's clock arrival at the synchronizer.
 
 8 Scan
 ======

@@ -76,9 +76,10 @@ cut layer without vias; no GDS layer or deck changes.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: bench and mutants through the sign-off command, the flow through finish, the routed-database gate, the early sign-off on the placed DEF, layer and floorplan checks with their failing cases, equivalence of the final netlist with the RTL |
+| `make ci` | The test command: bench and mutants through the sign-off command, the flow through finish, the routed-database gate, the early sign-off on the placed DEF, the hand-off views, layer, supply-pin, floorplan and timing-abstract checks with their failing cases, equivalence of the final netlist with the RTL |
 | `make test` | The bench through the sign-off command (about 2 minutes) |
-| `make synth`, `make layout`, `make views` | Synthesis, floorplan to finish, hand-off views (GDS, LEF, Liberty per corner) |
+| `make synth`, `make layout`, `make views` | Synthesis, floorplan to finish, hand-off views in `build/views` (GDS, LEF, Liberty and SPEF per corner, netlist, SDC per mode) with their manifest |
+| `make check-abstract` | The Liberty views against the flat block, port group by port group, at each corner (about 15 seconds after the views) |
 | `make signoff` | Everything from a clean checkout to GDS, the project's own checks, then the sign-off command |
 
 `build/` may be a link to a folder elsewhere; a clean checkout builds into a
