@@ -9,144 +9,466 @@ Macro-op cache: integration notes
 1 Block
 =======
 
-``macro_op_cache`` is a flat hard block, built with ``LANES`` = 8. Each core
-has one instance, 96 in the processor. The outline is a rectangle of about
-195 x 253 um, taller north-south. It is an estimate until the first
-synthesis and is frozen at RTL freeze. The LEF gives the final size.
+``macro_op_cache`` is a flat hard block on ASAP7 with the seven-layer stack
+(M1 to M7), built with ``LANES`` = 8. Each core has one instance, 96 in the
+processor. The function of every port is given in "Macro-op cache: interface
+specification", and the design behind it in "Macro-op cache: design
+specification".
 
-The block is placed with its north edge towards the fetch unit and the
-instruction cache, its west edge towards the decoder, its east edge towards
-rename and its south edge towards the L2 and the AHB-Lite fabric. Its
-neighbours connect as follows.
+The measured figures in these notes come from run 6, the sign-off run on
+the layout that the flow builds at commit 04865d8. The flow has built the
+same layout since commit f00c150, whose record is run 5 in "Macro-op cache:
+layout runs". Figures that rest on the SRAM models are estimates (section
+9), and figures that run 6 does not give are marked as not yet measured.
 
-===============================  ======  =====================================
-Ports                            Side    Neighbour
-===============================  ======  =====================================
-``fetch_*``                      North   Fetch unit
-``l2fill_out_*``                 North   Instruction cache fill input
-``fill_*``                       West    Decoder
-``flush_*``                      East    Branch and redirect logic
-``rename_*``                     East    Rename
-``l2fill_in_*``                  South   L2 fill output
-``ahb_*``                        South   AHB-Lite fabric, as a subordinate
-``scan_*``                       South   Scan controller
-===============================  ======  =====================================
+1.1 Outline
+-----------
 
-The function of every port is given in "Macro-op cache: interface
-specification". A decoder that fills a window only after seeing its miss
-meets the ordering rule of its section 4.2 with no further care. A fetch
-unit that keeps fetching a thread through a miss gets that thread's windows
-cancelled until it pauses, so the thread runs from the decoder meanwhile.
+The outline was frozen at the RTL freeze. The figures below are read from
+the routed DEF and the LEF view of run 6, which agree.
 
-2 Clocks and resets
-===================
+=================================  ===========================================
+Figure                             Value
+=================================  ===========================================
+Die (LEF ``SIZE``)                 187.272 x 242.190 um, 45,355 um2
+Core                               182.952 x 237.870 um, 43,519 um2
+Core aspect, north-south           1.300
+Core margin                        2.160 um on each side
+Utilization at the floorplan       56.0% (10,728 um2 of cells with scan and
+                                   13,645 um2 of macros)
+Standard cells                     86,012, without 5,630 taps and the fill
+SRAM macros                        24, fixed (section 9)
+=================================  ===========================================
 
-The clocks and resets are connected as follows. Either reset may be
-asserted alone, and the effect of each is given in "Macro-op cache:
-interface specification", section 9.
+The outline meets the locked goals of at most 45,800 um2 of die and a core
+aspect of 1.29 to 1.31. The figure of about 195 x 253 um in the design
+specification is the estimate from before the first synthesis.
+
+1.2 Placement in the core
+-------------------------
+
+The block is placed unrotated, with its north edge towards the fetch unit
+and the instruction cache, its west edge towards the decoder, its east edge
+towards rename and its south edge towards the L2 and the AHB-Lite fabric.
+The pin sides of section 2 assume this orientation.
+
+The LEF view obstructs M1 to M7 over the whole die, so no core signal and no
+core grid crosses the block. The L2 fill bus enters the south edge and
+leaves the north edge within the same 45 um of x, so the core routes it
+straight through from south to north.
+
+A decoder that fills a window only after seeing its miss meets the ordering
+rule of interface section 4.2 with no further care. A fetch unit that keeps
+fetching a thread through a miss gets that thread's windows cancelled until
+it pauses, and the thread runs from the decoder meanwhile.
+
+2 Pins and port timing
+======================
+
+2.1 Pins
+--------
+
+The pins are placed as follows. Spans are in micrometres from the die's
+south-west corner, which is the LEF origin, and are read from run 6's DEF.
+Pins on the west and east edges use the horizontal layers M4 and M6, and
+pins on the north and south edges the vertical layers M5 and M7.
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 28 56
+   :widths: 24 8 9 20 15 24
+
+   * - Ports
+     - Side
+     - Layers
+     - Span
+     - Pins
+     - Neighbour
+   * - ``fetch_*``
+     - North
+     - M5, M7
+     - x 33.3 to 56.6
+     - 52 (3 outputs)
+     - Fetch unit
+   * - ``l2fill_out_*``
+     - North
+     - M5, M7
+     - x 97.7 to 142.1
+     - 560 outputs
+     - Instruction cache fill input
+   * - ``fill_*``
+     - West
+     - M4, M6
+     - y 152.2 to 238.2
+     - 568 (1 output)
+     - Decoder
+   * - ``flush_*``
+     - East
+     - M4, M6
+     - y 150.2 to 198.3
+     - 3 inputs
+     - Branch and redirect logic
+   * - ``rename_*``
+     - East
+     - M4, M6
+     - y 31.5 to 148.4
+     - 1,033 (1 input)
+     - Rename
+   * - ``l2fill_in_*``
+     - South
+     - M5, M7
+     - x 97.2 to 141.8
+     - 560 inputs
+     - L2 fill output
+   * - ``ahb_*``
+     - South
+     - M5, M7
+     - x 142.2 to 185.1
+     - 87 (34 outputs)
+     - AHB-Lite fabric, as a subordinate
+   * - ``scan_*``
+     - South
+     - M5, M7
+     - x 145.9 to 185.0
+     - 59 (29 outputs)
+     - Scan controller
+   * - ``clk``, ``hclk``, ``rst_n``
+     - South
+     - M5
+     - x 145.8 to 148.8
+     - 3 inputs
+     - Core clock, fabric clock, core reset
+   * - ``VDD``, ``VSS``
+     - Top
+     - M7
+     - 17 straps each, full height
+     - 2
+     - Core grid (section 6)
+
+The table holds all 2,925 signal and clock pins.
+
+2.2 Port budgets
+----------------
+
+The external delays below are the time that the core may use outside the
+block. They are those of the functional SDC and equal the locked limits.
+Each counts from the block's mean clock arrival at its registers (section
+3), not from the clock pin. The minimum delay of every port is 0 ps.
+
+=============================================  =======  ==========  ===========
+Ports                                          Clock    Input       Output
+=============================================  =======  ==========  ===========
+``fetch_*``                                    clk      410 ps      455 ps
+``fill_*``                                     clk      365 ps      455 ps
+``flush_*``, ``rename_ready``                  clk      500 ps
+``rename_valid``, ``rename_uop``               clk                  455 ps
+``l2fill_in_*``                                clk      365 ps
+``l2fill_out_*``                               clk                  365 ps
+``scan_en``, ``scan_in[27:0]``                 clk      500 ps
+``scan_out[27:0]``                             clk                  455 ps
+``ahb_*``, with ``ahb_hresetn``                hclk     1.0 ns      1.0 ns
+``scan_in[28]``                                hclk     500 ps
+``scan_out[28]``                               hclk                 455 ps
+=============================================  =======  ==========  ===========
+
+``rst_n`` has no port delay. Its bound is given in section 4. In scan shift
+every port has 2.5 ns each way (section 5).
+
+2.3 Drivers and loads
+---------------------
+
+Every input is timed as driven by ``BUFx4_ASAP7_75t_R``, and every output
+with a load of 4 fF, in both modes. The core must drive each input at least
+as strongly and buffer each output close to its pin. Inside the block each
+used input enters one buffer near its pin, and each output is driven by a
+buffer at its pin. The 24 inputs that the block does not read
+(``ahb_hsize``, ``ahb_haddr[1:0]``, ``ahb_htrans[0]`` and
+``ahb_hwdata[31:14]``) have no load.
+
+The input capacitance that the slow Liberty view gives each group is as
+follows. The fill and pass-through inputs carry a long wire to their first
+buffer.
+
+====================================  ===================
+Inputs                                Largest capacitance
+====================================  ===================
+``fill_*``                            15.9 fF
+``scan_en``, ``scan_in``              14.0 fF
+``clk``                               9.6 fF
+``hclk``                              9.0 fF
+``l2fill_in_*``                       8.0 fF
+``rename_ready``                      2.6 fF
+``flush_*``                           2.0 fF
+``ahb_*``                             1.7 fF
+``fetch_*``                           1.4 fF
+``rst_n``                             1.2 fF
+====================================  ===================
+
+3 Clocks
+========
+
+The block has two clocks, asynchronous to each other, with no generated
+clock. Their crossing is inside the block.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 14 16 10 18 32
+
+   * - Port
+     - SDC clock
+     - ``func``
+     - ``shift``
+     - Uncertainty, setup and hold
+     - Sinks
+   * - ``clk``
+     - core_clk
+     - 909 ps (1.10 GHz)
+     - 10 ns
+     - 30 ps, 8 ps
+     - 16,237 registers, 24 SRAM macros
+   * - ``hclk``
+     - ahb_clk
+     - 2.5 ns (400 MHz)
+     - 10 ns
+     - 75 ps, 8 ps
+     - 96 registers
+
+``clk`` is the clock of the fetch unit, decoder, rename and L2 fill registers
+at the block's ports. The ``clk`` tree is built from the centre of the core
+area, and the clock pins of the 24 SRAM macros are sinks of the register
+tree. The ``hclk`` tree is a small one in the south-east.
+
+3.1 Insertion delay
+-------------------
+
+The core balances its own tree against the block's insertion delay. The
+arrivals below are run 6's, in the functional mode with extracted
+parasitics. Each is midway between the early and the late arrival with the
+5% derates. The register figures are the sign-off's own, and the macro
+figures were read from run 6's routed database and parasitics with the
+functional SDC in the same way.
+
+=========  =================  ======  ========  ========  ========
+Clock      Sinks              Corner  Mean      Least     Most
+=========  =================  ======  ========  ========  ========
+core_clk   16,237 registers   SS      396.3 ps  384.9 ps  428.4 ps
+core_clk   24 SRAM macros     SS      393.0 ps  336.7 ps  419.2 ps
+core_clk   16,237 registers   FF      217.5 ps  209.4 ps  236.3 ps
+core_clk   24 SRAM macros     FF      216.7 ps  184.6 ps  231.1 ps
+ahb_clk    96 registers       SS      122.0 ps  121.5 ps  122.5 ps
+ahb_clk    96 registers       FF      64.0 ps   63.6 ps   64.9 ps
+=========  =================  ======  ========  ========  ========
+
+The earliest macro is the data macro of way 1, 60 ps before the register
+mean at SS and 33 ps at FF. The macro figures rest on the SRAMs' clock pin
+models and are estimates (section 9).
+
+The port budgets of section 2 count from a reference register at the mean
+(``at_mean_arrival`` in the SDC), which the sign-off picks at each corner.
+So that they hold in the core, the core's clock must reach ``clk`` earlier
+than its own registers at the block's ports by the register mean of the
+table, 396 ps at SS and 218 ps at FF, and ``hclk`` earlier by 122 ps and 64
+ps. The Liberty views carry the same insertion delay in their arcs (section
+7.1).
+
+3.2 Skew and slew
+-----------------
+
+The register arrivals of ``clk`` spread over 43.5 ps at SS and 26.9 ps at
+FF, and the latest lies 32.1 ps and 18.8 ps after the mean. The sign-off's
+own skew figures are not yet measured, since its clock check had not ended.
+The largest clock-pin slew at the typical corner is 31.0 ps, against the
+limit of 60 ps.
+
+4 Resets
+========
+
+Both resets are synchronous inside the block, because no ASAP7 scan flop has
+an asynchronous reset. Either may be asserted alone, and the effect of each
+is given in interface section 9. They connect as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 24 60
 
    * - Port
      - Connect to
-     - Notes
-   * - ``clk``
-     - Core clock, 1.10 GHz
-     - The clock of the fetch unit, decoder, rename and L2 fill registers at
-       the block's ports. The block's Liberty views give its clock
-       insertion delay, against which the core balances its own tree.
-   * - ``hclk``
-     - AHB-Lite fabric clock, 400 MHz
-     - Asynchronous to ``clk``. The crossing is inside the block.
+     - Requirement
    * - ``rst_n``
      - Core reset, active low
-     - May be asserted asynchronously. It is synchronized inside, so it
-       must stay low for at least three ``clk`` cycles with ``clk``
-       running. The core leaves reset two or three cycles after it rises.
+     - May be asserted and released asynchronously. It reaches only the
+       first stage of a two-flop synchronizer on ``clk``, so it must stay
+       low for at least three ``clk`` cycles with ``clk`` running, the
+       shortest pulse that the testbench applies. Its wire to the
+       synchronizer is bounded to 909 ps without clock latency and has no
+       hold check. Run 6 leaves 844 ps of that bound at SS and 880 ps at
+       FF.
    * - ``ahb_hresetn``
      - Fabric reset (HRESETn)
-     - Synchronous to ``hclk``, released on an ``hclk`` edge as AHB-Lite
-       requires, with ``hclk`` running.
-   * - ``scan_en``
-     - Scan enable of the test controller
-     - 0 in functional mode.
+     - Synchronous to ``hclk``, asserted and released on an ``hclk`` edge
+       as AHB-Lite requires, with ``hclk`` running. It is timed as an AHB
+       input (section 2.2). While it is low ``ahb_hreadyout`` is high and no
+       transfer is accepted.
 
-After a core reset the block takes about 80 ``clk`` cycles, mostly its
-64-cycle reset walk, before ``fetch_ready`` rises.
+4.1 Core reset alone
+--------------------
 
-3 Port timing
-=============
+After ``rst_n`` rises the events below follow one another. They are those
+of the design specification, section 8.2.
 
-The external delays below are the time that the core may use outside the
-block, against the mean clock arrival at the block's port registers. The
-block meets its own part of each cycle with these.
+==================  ==========================================================
+Time                Event
+==================  ==========================================================
+2 to 3 ``clk``      The core leaves reset
+64 ``clk``          The reset walk writes state 0 into every metadata macro
+2 to 3 ``hclk``     The fabric sees the walk end and sends the configuration
+3 to 4 ``clk``      The configuration arrives in the core
+1 ``clk``           ``fetch_ready`` and ``fill_ready`` rise
+==================  ==========================================================
 
-=====================  ======  =====  =========  ==========
-Ports                  Side    Clock  Input      Output
-=====================  ======  =====  =========  ==========
-``fetch_*``            North   clk    410 ps     455 ps
-``fill_*``             West    clk    365 ps     455 ps
-``flush_*``            East    clk    500 ps
-``rename_*``           East    clk    500 ps     455 ps
-``l2fill_in_*``        South   clk    365 ps
-``l2fill_out_*``       North   clk               365 ps
-``ahb_*``              South   hclk   1.0 ns     1.0 ns
-Others                 South   clk    500 ps     455 ps
-=====================  ======  =====  =========  ==========
+``fetch_ready`` thus rises about 80 ``clk`` cycles after ``rst_n``. Until
+then ``fetch_ready``, ``fill_ready`` and ``rename_valid`` are low, the flush
+ports are ignored and the pass-through drops its beats. AHB writes are
+accepted meanwhile and debug reads get an ERROR response. The testbench
+checks every core reset of its runs against a window: ``fetch_ready`` must
+stay low for the first 64 ``clk`` cycles after ``rst_n`` rises and, with
+``rename_ready`` high, must be high within 130. The exact count at the
+ports is not yet measured.
 
-The block is timed with each input driven by ``BUFx4_ASAP7_75t_R`` and each
-output loaded with 4 fF. The core drives each input at least as strongly
-and buffers each output close to its pin. In scan shift every port has 2.5
-ns each way.
+4.2 Fabric reset alone
+----------------------
 
-4 Pins
+``ahb_hresetn`` returns the AHB registers to their reset values and abandons
+a command in flight. The fabric sends the reset configuration once the
+handshake is idle, and the core keeps its previous configuration until it
+arrives. Lookups, fills, flushes, rename and the pass-through continue. A
+transfer in the first ``hclk`` cycle after the reset is served normally.
+
+4.3 Both resets
+---------------
+
+The core's ports open only after the first configuration, which the fabric
+sends out of its own reset. After a core reset ``fetch_ready`` therefore
+stays low for as long as ``ahb_hresetn`` is held low, and rises a few cycles
+after the later of the two events: the end of the walk and the release of
+``ahb_hresetn``. The two resets may be released in either order.
+
+5 Scan
 ======
 
-The pins are on the following sides and layers. Their spans are given in
-"Macro-op cache: design specification", section 10.4.
+The block has full scan in 29 chains that do not mix clocks. Every flop is a
+scan flop except the first stage of each of the four synchronizers. The
+chains of run 6 are as follows.
 
-=====================================================  ======  ==========================
-Ports                                                  Side    Layers
-=====================================================  ======  ==========================
-``fetch_*``                                            North   M5 and M7
-``l2fill_out_*``                                       North   M5 and M7, x 95 to 140 um
-``fill_*``                                             West    M4 and M6
-``rename_*``, ``flush_*``                              East    M4 and M6
-``l2fill_in_*``                                        South   M5 and M7, x 95 to 140 um
-``ahb_*``, ``scan_*``, ``clk``, ``hclk``, ``rst_n``    South   M5 and M7
-``VDD``, ``VSS``                                       Top     M7 straps, full height
-=====================================================  ======  ==========================
+=======================================  =======  ==========================
+Ports                                    Clock    Chains
+=======================================  =======  ==========================
+``scan_in[27:0]``, ``scan_out[27:0]``    clk      28 core chains, 23 of 580
+                                                  flops and 5 of 579
+``scan_in[28]``, ``scan_out[28]``        hclk     One fabric chain of 94
+                                                  flops
+=======================================  =======  ==========================
 
-The L2 fill bus enters and leaves in the same 45 um corridor, so the core
-routes it straight through from south to north.
+The chains are stitched through the flops' inverting outputs. A chain of an
+odd length, chains 0, 4, 8, 16 and 20, therefore returns its pattern
+inverted at ``scan_out``. The shift simulation of run 6's routed netlist
+passed on all 29 chains with 588-bit patterns in 1,168 shift cycles.
 
-5 Power
+In shift mode ``scan_en`` is 1 and the tester drives ``clk`` and ``hclk`` at
+100 MHz (10 ns). ``scan_en`` also forces every clock gate of the block open,
+so all chains shift. The shift SDC sets 2.5 ns of input and output delay on
+every port, keeps the crossing and ``rst_n`` bounds of the functional mode,
+and uses the same uncertainties and derates. A load of the longest chain
+takes 580 cycles, 5.8 us. In run 6 the shift mode has at least 476 ps of
+setup slack at SS and 11.1 ps of hold slack at FF. The SRAM macros have no
+test logic in the block.
+
+6 Power
 =======
 
+6.1 Supply pins
+---------------
+
 The supply pins ``VDD`` and ``VSS`` are the block's vertical M7 straps, at
-0.70 V nominal. Their positions are in the LEF. The block's static drop is at
-most 3% of 0.70 V, 21 mV on each net, counted from these straps at the
-workload's power with 2.0 mW for each data macro and 0.4 mW for each tag or
-metadata macro. The drop of the core's grid to the straps adds to it and
-must fit in the core's own share of the chip's limit.
+0.70 V nominal. Their shapes in the LEF are as follows.
 
-The stack has no layer above M7, so the core feeds the straps along their
-length, from its bumps or at many points of its own M7 grid. Fed from the
-north and south ends only, the straps alone would drop about 50 mV at the
-block's centre at the planning figure of 60 mW ("Macro-op cache: design
-specification", section 11.3), even with the full 25% of M7 tracks. That is
-more than the block's whole budget.
+========  =====  ========  ========  ==================  ==================
+Net       Count  Width     Pitch     x of the centres    y
+========  =====  ========  ========  ==================  ==================
+``VDD``   17     0.544 um  10.8 um   9.960 to 182.760    2.151 to 240.039
+``VSS``   17     0.544 um  10.8 um   4.560 to 177.360    2.151 to 240.039
+========  =====  ========  ========  ==================  ==================
 
-6 Layers
-========
+Each ``VSS`` strap lies 5.4 um west of a ``VDD`` strap. The stack has no
+layer above M7, and the LEF obstructs M7 between the straps, so the core
+cannot run its own M7 grid across the block. It must feed the straps along
+their length, from bumps over them, because the straps alone cannot carry
+the block's current from their ends. By a hand estimate from run 6's
+figures, 129.9 mW at 0.70 V is 10.9 mA a strap, and a strap of 0.544 um
+at 0.401 ohm a square has 175 ohm over its 237.9 um. Fed at both ends with
+the current spread evenly, it would drop 10.9 mA x 175 ohm / 8, about
+240 mV, at mid-height.
 
-The block uses M1 to M7 only. Its GDS and LEF hold no shape on M8, M9, V7 or
-V8. Every view is made against the seven-layer technology LEF, which the
-layer-trimming script builds from the kit's by removing only those layers,
-so the kit's rule decks apply unchanged. The block's abstract obstructs M1
-to M7 over its whole area, so no core signal crosses it.
+6.2 Grid
+--------
+
+The block's grid has one supply pair and is built from the layers below. The
+M6 and M7 shares count every track that a strap covers or comes closer to
+than the layer's spacing.
+
+======  ==========  ========  ========  =========  ===========================
+Layer   Direction   Width     Pitch     Per net    Role
+======  ==========  ========  ========  =========  ===========================
+M1      Horizontal  0.018 um  Each row  Rails      Cell rails along every row
+M2      Horizontal  0.018 um  Each row  Rails      Over the M1 rails, carrying
+                                                   the via stacks up to M5
+M5      Vertical    0.120 um  2.7 um    68         Joined to the rails and to
+                                                   the macros' M4 supply
+                                                   stripes
+M6      Horizontal  0.288 um  5.4 um    44         522 of 3,717 tracks, 14.0%,
+                                                   against 15%
+M7      Vertical    0.544 um  10.8 um   17         335 of 2,859 tracks, 11.7%,
+                                                   against 25%. Supply pins
+======  ==========  ========  ========  =========  ===========================
+
+The pitch is that of one net, and the two nets alternate at half of it. The
+V6 vias between M6 and M7 are set at a cut pitch of 0.34 by 0.08 um, since
+the default arrays break the deck's cut spacing.
+
+6.3 Static drop
+---------------
+
+The static drop is at most 3% of 0.70 V, 21 mV, on each net, counted from
+the block's own straps. Run 6 takes each strap at 0.70 V (or 0 V) over its
+whole length and finds the drops below.
+
+=======  ==========  =========  ============  ===================================
+Net      Worst drop  Share      Average drop  Worst place
+=======  ==========  =========  ============  ===================================
+``VDD``  11.4 mV     1.63%      0.49 mV       Metadata macro of way 5, x 35.2 um,
+                                              y 223.9 um
+``VSS``  10.3 mV     1.47%      0.55 mV       Tag macro of way 0, x 12.1 um,
+                                              y 214.8 um
+=======  ==========  =========  ============  ===================================
+
+The drop is computed with the power below, at the typical corner with the
+activity of the testbench's workload run. That run has no cell delays, so
+glitch power is left out.
+
+=====================================================  ==========
+Power                                                  Run 6
+=====================================================  ==========
+Standard cells                                         32.6 mW
+SRAM macros, from their Liberty views (estimate)       75.0 mW
+SRAM macros, assumed (2.0 mW a data macro, 0.4 mW a    22.4 mW
+tag or metadata macro)
+Total                                                  129.9 mW
+=====================================================  ==========
+
+The worst drop of each net lies at the SRAM macros of the north strip, and
+three quarters of the power is macro power, so the drop is an estimate
+(section 9). The drop of the core's grid up to the straps adds to the
+block's own and must fit in the core's share of the chip's limit. The drop
+with the core's actual feed is not yet measured.
 
 7 Hand-off views
 ================
@@ -241,7 +563,7 @@ After these parts no group differed by more than 1.3 ps at either corner.
 The check has no generated clock to account for, since the block has none.
 
 A top that times the block through its Liberty view must therefore count
-the port budgets of section 3 from the block's mean clock arrival, not from
+the port budgets of section 2 from the block's mean clock arrival, not from
 the clock pin. The view's arcs hold the insertion delay.
 
 The bound on ``rst_n`` (``set_max_delay -ignore_clock_latency``) is the one
@@ -251,26 +573,214 @@ bound through the view sees that much more slack than the flat block has.
 In the flat block the bound leaves 842 ps at SS. The check takes this part
 from the flat block's clock arrival at the synchronizer.
 
-8 Scan
-======
+8 Seven-layer technology
+========================
 
-The block has 29 scan chains that do not mix clocks. They connect as
-follows.
+The block uses M1 to M7 only, and its GDS, LEF and DEF hold no shape on M8,
+M9, V7 or V8. Every view is made against a seven-layer technology that
+``flow/make_tech.py`` builds from the installed kit into ``build/tech``. The
+script is a deliverable of the block, since every later drop of the kit must
+be trimmed the same way before the block's views are rebuilt or read.
 
-=======================================  =======  ====================================
-Ports                                    Clock    Chains
-=======================================  =======  ====================================
-``scan_in[27:0]``, ``scan_out[27:0]``    clk      28 core chains of 579 or 580 flops
-``scan_in[28]``, ``scan_out[28]``        hclk     One fabric chain of 94 flops
-=======================================  =======  ====================================
+8.1 What the script removes
+---------------------------
 
-In shift mode ``scan_en`` is 1 and the tester drives ``clk`` and ``hclk`` at
-100 MHz. ``scan_en`` also forces every clock gate of the block open, so all
-chains shift. The first stages of the four synchronizers are not scanned.
-The SRAM macros have no test logic in the block.
+The script changes the kit files below and copies the cell and SRAM LEFs
+unchanged. It stops with an error when a copied LEF names a removed layer,
+or when its output still does.
 
-9 Open items
-============
+.. list-table::
+   :header-rows: 1
+   :widths: 26 22 30 22
 
-The sign-off status of the block, with every figure not yet met, is given in
-the README.
+   * - Kit file
+     - Written as
+     - Removed
+     - Reason
+   * - ``lef/asap7_tech_1x_201209.lef``
+     - ``asap7_tech_7layer.lef``
+     - Layers M8, M9, V7 and V8, vias ``VIA78`` and ``VIA89``, via rules
+       ``M8_M7`` and ``M9_M8``
+     - The seven-layer stack of the requirements
+   * - ``lef/asap7_tech_1x_201209.lef``
+     - ``asap7_tech_7layer.lef``
+     - Layers V9 and Pad, via ``VIA9Pad``, via rule ``Pad_M9``
+     - Their only vias start on M9, and the router's checker stops on a cut
+       layer without vias
+   * - ``KLayout/asap7.lyt``
+     - ``asap7.lyt``
+     - Layer map entries of M8, M9, V7 and V8 (GDS layers 80, 90, 75 and
+       85), with their connections and symbols. The LEF list is replaced by
+       the files in ``build/tech``, with absolute paths.
+     - The GDS merge and the layer check read it
+   * - ``KLayout/asap7.lyp``
+     - ``asap7.lyp``
+     - Display entries of GDS layers 75, 80, 85 and 90
+     - Kept in step with the layer map
+   * - ``lef/asap7sc7p5t_28_{R,L,SL}_1x_220121a.lef``, ``lef/fakeram7_*.lef``
+     - Same names
+     - Nothing
+     - Copied, so that every view reads one folder
+
+V9 and Pad leave the technology LEF only. Their GDS layers, the layer map
+entry of V9 and the kit's rule decks are unchanged, so the kit's decks
+apply to the block as they stand.
+
+8.2 Running it on a new drop of the kit
+---------------------------------------
+
+The script reads the kit from ``$FLOW_HOME/platforms/asap7`` unless given
+``--platform``, and writes only the files whose content changes, so that an
+unchanged kit reruns no later stage. It runs with the Python that has the
+klayout module:
+
+::
+
+    $PYTHON_EXE flow/make_tech.py --platform NEW_FLOW/platforms/asap7 --out build/tech
+    make check-layers FLOW_HOME=NEW_FLOW
+
+``make tech FLOW_HOME=NEW_FLOW`` is the same as the first line. The kit file
+names are fixed in the script (the technology LEF of 201209 and the cell
+LEFs of 220121a). A drop that renames them stops the script with an error
+until the names in the script are updated. Run 6's build printed:
+
+::
+
+    make_tech: asap7_tech_7layer.lef without LAYER V7, LAYER M8, LAYER V8, LAYER M9,
+      LAYER V9, LAYER Pad, VIA VIA9Pad, VIA VIA89, VIA VIA78, VIARULE Pad_M9,
+      VIARULE M9_M8, VIARULE M8_M7
+    make_tech: build/tech written (GDS layers [75, 80, 85, 90] removed)
+
+8.3 Layer check
+---------------
+
+``flow/check_layers.py`` shows the result. ``make check-layers`` builds the
+technology and runs the check on every LEF in ``build/tech``, and ``make
+views`` runs it on the routed DEF, the GDS and the LEF view. It takes the
+names of the removed layers, the kit's vias through them and their GDS
+numbers from the kit itself. Its exit codes are as follows.
+
+====  ========================================================================
+Exit  Meaning
+====  ========================================================================
+0     No file names M8, M9, V7 or V8, uses a via through them, or has a shape
+      on their GDS layers
+1     At least one finding, listed with its line or GDS layer
+2     The check could not run (a missing file or kit, an unknown file type,
+      or no klayout module), which is no pass
+====  ========================================================================
+
+``make check-layers-fail`` runs the check on a LEF with a pin on M8 and
+passes only when the check exits 1. In run 6's build it printed
+``check_layers: FAIL tests/cases/bad_layers.lef: 1 findings`` for
+``LAYER M8``, and the check passed on the five LEFs of ``build/tech`` and
+on the routed DEF, GDS and LEF. The check does not look for V9 or Pad, which
+the technology LEF check inside ``flow/make_tech.py`` covers.
+
+9 SRAM macros
+=============
+
+The kit ships LEF and typical-only Liberty views of the three ``fakeram7``
+SRAM sizes, but no GDS. The GDS merge therefore leaves the three cells as
+empty cells that carry their names only. In run 6's GDS each of them has no
+shape, and the top cell places each of them eight times. The sign-off's LVS
+and DRC took them as black boxes with their LEF pins. Before tape-out the
+real SRAMs must replace these cells.
+
+============================  =========  ================  ===================
+Cell                          Instances  Size              Wrapper
+============================  =========  ================  ===================
+``fakeram7_64x256``           8          33.25 x 46.80 um  ``sram_data``
+``fakeram7_64x28``            8          14.63 x 6.00 um   ``sram_tag``
+``fakeram7_64x21``            8          5.51 x 11.20 um   ``sram_meta``
+============================  =========  ================  ===================
+
+Each instance is named ``memory`` inside its wrapper. In the flat netlist
+and DEF the instances of way ``N`` (0 to 7) are
+``u_window_lookup.gen_way[N].data_array.memory``,
+``u_window_lookup.gen_way[N].tag_array.memory`` and
+``u_window_lookup.gen_way[N].meta_array.memory``. Their origins in the die,
+from run 6's DEF, are as follows.
+
+=====  ========================  =========================  ========================
+Way    Data macro                Tag macro                  Metadata macro
+=====  ========================  =========================  ========================
+0      2.160, 2.160 FN           4.806, 212.016 FN          13.932, 200.304 FN
+1      2.160, 49.680 FN          32.400, 212.016 N          32.400, 200.304 N
+2      2.160, 103.680 FN         49.194, 212.016 FN         58.320, 200.304 FN
+3      2.160, 151.200 FN         76.788, 212.016 N          76.788, 200.304 N
+4      58.158, 2.160 N           4.806, 230.160 FN          13.932, 218.496 FN
+5      58.158, 49.680 N          32.400, 230.160 N          32.400, 218.496 N
+6      58.158, 103.680 N         49.194, 230.160 FN         58.320, 218.496 FN
+7      58.158, 151.200 N         76.788, 230.160 N          76.788, 218.496 N
+=====  ========================  =========================  ========================
+
+Every figure that rests on the fakeram models is an estimate. These are
+timing through the macros at every corner (their views are typical only and
+carry a 10% derate), the macros' clock arrival of section 3.1, the macro
+power of section 6.3, and the static drop, whose worst points lie at the
+macros. The sign-off marks the same figures as estimates.
+
+10 Open items
+=============
+
+The sign-off run of run 6 had not ended when these notes were written. Its
+checks of function, logic, layout, power, IR, DRC and LVS had passed, and its
+checks of the clock tree, the SDC, the constraints, the exceptions, the
+goals and the record were still running. The open items and known
+weaknesses of the block are as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 50 26
+
+   * - Item
+     - Figure
+     - Source
+   * - SRAM layout
+     - The 24 SRAM macros are empty cells in the GDS (section 9)
+     - Run 6 GDS
+   * - SRAM models
+     - Timing, clock arrival, power and drop at the macros are estimates.
+       The worst setup slack, 13.7 ps at SS, ends at the address of the tag
+       macro of way 1. The worst path that touches no macro has 27.1 ps
+     - Run 6, slack
+   * - Hold margin
+     - 11.1 ps at FF on a scan input inside the pass-through, and 11.9 ps
+       into the metadata macro of way 7
+     - Run 6, slack
+   * - Supply feed
+     - The 1.63% drop assumes straps held at 0.70 V over their length. Fed
+       at their ends only they would drop about 240 mV (section 6.1). The
+       drop with the core's feed is not yet measured
+     - Run 6, ir, and estimate
+   * - M6 strap share
+     - 14.0% against the limit of 15%, 35 tracks of margin
+     - Run 6 floorplan
+   * - Liberty views
+     - SS and FF only, no typical view
+     - Hand-off views
+   * - DRC coverage
+     - The deck ran on 95 of the die's 475 windows. 67,344 markers in 12
+       rules that stock blocks also break were not judged
+     - Run 6, drc
+   * - Reset to ``fetch_ready``
+     - About 80 ``clk`` cycles by the design specification. The testbench
+       checks a window of 64 to 130 cycles, and the exact count is not yet
+       measured
+     - Testbench
+   * - Lost resets
+     - The four-state reset runs still pass when any one of 34 of the 75
+       assignments in reset branches is removed. The lost reset of the
+       outstanding-miss flags changes no port
+     - Sign-off pending list
+   * - Mutant survivor
+     - One mutant of the queue's bank enables (extra writes past the write
+       pointer) changes only ``rename_uop`` in slots presented with
+       ``rename_valid`` low, which the interface specification leaves
+       unspecified
+     - Run 6, mutants
+   * - Test time
+     - ``make ci`` takes about 100 minutes against the aim of 30, the
+       mutants about 60 of them
+     - Sign-off pending list
