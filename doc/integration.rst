@@ -11,7 +11,7 @@ Macro-op cache: integration notes
 
 ``macro_op_cache`` is a flat hard block on ASAP7 with the seven-layer stack
 (M1 to M7), built with ``LANES`` = 8. Each core has one instance, 96 in the
-processor. The function of every port is given in "Macro-op cache: interface
+processor. The function of each port is given in "Macro-op cache: interface
 specification", and the design behind it in "Macro-op cache: design
 specification".
 
@@ -36,6 +36,7 @@ Core aspect, north-south           1.300
 Core margin                        2.160 um on each side
 Utilization at the floorplan       56.0% (10,728 um2 of cells with scan and
                                    13,645 um2 of macros)
+Utilization, routed                62.0% (13,176 um2 of cells)
 Standard cells                     86,012, without 5,630 taps and the fill
 SRAM macros                        24, fixed (section 9)
 =================================  ===========================================
@@ -52,9 +53,9 @@ and the instruction cache, its west edge towards the decoder, its east edge
 towards rename and its south edge towards the L2 and the AHB-Lite fabric.
 The pin sides of section 2 assume this orientation.
 
-The LEF view obstructs M1 to M7 over the whole die, so no core signal and no
-core grid crosses the block. The L2 fill bus enters the south edge and
-leaves the north edge within the same 45 um of x, so the core routes it
+The LEF view obstructs M1 to M7 over the whole die, and no core signal or
+core grid can cross the block. The L2 fill bus enters the south edge and
+leaves the north edge within the same 45 um of x, and the core routes it
 straight through from south to north.
 
 A decoder that fills a window only after seeing its miss meets the ordering
@@ -152,7 +153,7 @@ The table holds all 2,925 signal and clock pins.
 The external delays below are the time that the core may use outside the
 block. They are those of the functional SDC and equal the locked limits.
 Each counts from the block's mean clock arrival at its registers (section
-3), not from the clock pin. The minimum delay of every port is 0 ps.
+3), not from the clock pin. All ports have a minimum delay of 0 ps.
 
 =============================================  =======  ==========  ===========
 Ports                                          Clock    Input       Output
@@ -171,12 +172,12 @@ Ports                                          Clock    Input       Output
 =============================================  =======  ==========  ===========
 
 ``rst_n`` has no port delay. Its bound is given in section 4. In scan shift
-every port has 2.5 ns each way (section 5).
+all ports have 2.5 ns in each direction (section 5).
 
 2.3 Drivers and loads
 ---------------------
 
-Every input is timed as driven by ``BUFx4_ASAP7_75t_R``, and every output
+Each input is timed as driven by ``BUFx4_ASAP7_75t_R``, and each output
 with a load of 4 fF, in both modes. The core must drive each input at least
 as strongly and buffer each output close to its pin. Inside the block each
 used input enters one buffer near its pin, and each output is driven by a
@@ -240,7 +241,7 @@ tree. The ``hclk`` tree is a small one in the south-east.
 3.1 Insertion delay
 -------------------
 
-The core balances its own tree against the block's insertion delay. The
+The core balances its tree against the block's insertion delay. The
 arrivals below are run 6's, in the functional mode with extracted
 parasitics. Each is midway between the early and the late arrival with the
 5% derates. The register figures are the sign-off's own, and the macro
@@ -265,7 +266,7 @@ models and are estimates (section 9).
 The port budgets of section 2 count from a reference register at the mean
 (``at_mean_arrival`` in the SDC), which the sign-off picks at each corner.
 So that they hold in the core, the core's clock must reach ``clk`` earlier
-than its own registers at the block's ports by the register mean of the
+than the core's registers at the block's ports by the register mean of the
 table, 396 ps at SS and 218 ps at FF, and ``hclk`` earlier by 122 ps and 64
 ps. The Liberty views carry the same insertion delay in their arcs (section
 7.1).
@@ -274,10 +275,21 @@ ps. The Liberty views carry the same insertion delay in their arcs (section
 -----------------
 
 The register arrivals of ``clk`` spread over 43.5 ps at SS and 26.9 ps at
-FF, and the latest lies 32.1 ps and 18.8 ps after the mean. The sign-off's
-own skew figures are not yet measured, since its clock check had not ended.
-The largest clock-pin slew at the typical corner is 31.0 ps, against the
-limit of 60 ps.
+FF. The port budgets need only the registers on port paths to stay close
+to the mean, and the sign-off's clock check gives these figures of run 6.
+
+==========================  ==========  ==========  ==========  ==========
+Figure                      SS          TT          FF          Limit
+==========================  ==========  ==========  ==========  ==========
+``clk`` port registers,     24.5 ps     14.2 ps     12.1 ps     45.5 ps
+most from the mean
+``hclk`` port registers,    0.5 ps      0.6 ps      0.9 ps      125 ps
+most from the mean
+Clock-pin slew, largest                 31.0 ps                 60 ps
+==========================  ==========  ==========  ==========  ==========
+
+The ``clk`` figure covers 3,044 port registers and the ``hclk`` figure 75.
+Their limits are 5% of each clock's period.
 
 4 Resets
 ========
@@ -296,9 +308,9 @@ is given in interface section 9. They connect as follows.
    * - ``rst_n``
      - Core reset, active low
      - May be asserted and released asynchronously. It reaches only the
-       first stage of a two-flop synchronizer on ``clk``, so it must stay
-       low for at least three ``clk`` cycles with ``clk`` running, the
-       shortest pulse that the testbench applies. Its wire to the
+       first stage of a two-flop synchronizer on ``clk``. It must stay low
+       for at least three ``clk`` cycles with ``clk`` running, the shortest
+       pulse that the testbench applies. Its wire to the
        synchronizer is bounded to 909 ps without clock latency and has no
        hold check. Run 6 leaves 844 ps of that bound at SS and 880 ps at
        FF.
@@ -329,7 +341,7 @@ Time                Event
 then ``fetch_ready``, ``fill_ready`` and ``rename_valid`` are low, the flush
 ports are ignored and the pass-through drops its beats. AHB writes are
 accepted meanwhile and debug reads get an ERROR response. The testbench
-checks every core reset of its runs against a window: ``fetch_ready`` must
+checks each core reset of its runs against a window: ``fetch_ready`` must
 stay low for the first 64 ``clk`` cycles after ``rst_n`` rises and, with
 ``rename_ready`` high, must be high within 130. The exact count at the
 ports is not yet measured.
@@ -347,10 +359,10 @@ transfer in the first ``hclk`` cycle after the reset is served normally.
 ---------------
 
 The core's ports open only after the first configuration, which the fabric
-sends out of its own reset. After a core reset ``fetch_ready`` therefore
-stays low for as long as ``ahb_hresetn`` is held low, and rises a few cycles
-after the later of the two events: the end of the walk and the release of
-``ahb_hresetn``. The two resets may be released in either order.
+sends only once it is out of reset. After a core reset ``fetch_ready``
+therefore stays low for as long as ``ahb_hresetn`` is held low, and rises a
+few cycles after the later of the two events: the end of the walk and the
+release of ``ahb_hresetn``.
 
 5 Scan
 ======
@@ -374,9 +386,9 @@ inverted at ``scan_out``. The shift simulation of run 6's routed netlist
 passed on all 29 chains with 588-bit patterns in 1,168 shift cycles.
 
 In shift mode ``scan_en`` is 1 and the tester drives ``clk`` and ``hclk`` at
-100 MHz (10 ns). ``scan_en`` also forces every clock gate of the block open,
-so all chains shift. The shift SDC sets 2.5 ns of input and output delay on
-every port, keeps the crossing and ``rst_n`` bounds of the functional mode,
+100 MHz (10 ns). ``scan_en`` also forces all clock gates of the block open,
+and all chains shift. The shift SDC sets 2.5 ns of input and output delay on
+all ports, keeps the crossing and ``rst_n`` bounds of the functional mode,
 and uses the same uncertainties and derates. A load of the longest chain
 takes 580 cycles, 5.8 us. In run 6 the shift mode has at least 476 ps of
 setup slack at SS and 11.1 ps of hold slack at FF. The SRAM macros have no
@@ -399,8 +411,8 @@ Net       Count  Width     Pitch     x of the centres    y
 ========  =====  ========  ========  ==================  ==================
 
 Each ``VSS`` strap lies 5.4 um west of a ``VDD`` strap. The stack has no
-layer above M7, and the LEF obstructs M7 between the straps, so the core
-cannot run its own M7 grid across the block. It must feed the straps along
+layer above M7, and the LEF obstructs M7 between the straps. The core
+therefore cannot run its M7 grid across the block. It must feed the straps along
 their length, from bumps over them, because the straps alone cannot carry
 the block's current from their ends. By a hand estimate from run 6's
 figures, 129.9 mW at 0.70 V is 10.9 mA a strap, and a strap of 0.544 um
@@ -412,13 +424,13 @@ the current spread evenly, it would drop 10.9 mA x 175 ohm / 8, about
 --------
 
 The block's grid has one supply pair and is built from the layers below. The
-M6 and M7 shares count every track that a strap covers or comes closer to
+M6 and M7 shares count the tracks that a strap covers or comes closer to
 than the layer's spacing.
 
 ======  ==========  ========  ========  =========  ===========================
 Layer   Direction   Width     Pitch     Per net    Role
 ======  ==========  ========  ========  =========  ===========================
-M1      Horizontal  0.018 um  Each row  Rails      Cell rails along every row
+M1      Horizontal  0.018 um  Each row  Rails      Cell rails along each row
 M2      Horizontal  0.018 um  Each row  Rails      Over the M1 rails, carrying
                                                    the via stacks up to M5
 M5      Vertical    0.120 um  2.7 um    68         Joined to the rails and to
@@ -438,7 +450,7 @@ the default arrays break the deck's cut spacing.
 ---------------
 
 The static drop is at most 3% of 0.70 V, 21 mV, on each net, counted from
-the block's own straps. Run 6 takes each strap at 0.70 V (or 0 V) over its
+the block's straps. Run 6 takes each strap at 0.70 V (or 0 V) over its
 whole length and finds the drops below.
 
 =======  ==========  =========  ============  ===================================
@@ -457,17 +469,19 @@ glitch power is left out.
 =====================================================  ==========
 Power                                                  Run 6
 =====================================================  ==========
-Standard cells                                         32.6 mW
-SRAM macros, from their Liberty views (estimate)       75.0 mW
+Clock network                                          8.1 mW
+Registers                                              9.7 mW
+Other standard cells                                   14.7 mW
+SRAM macros, from their Liberty views                  75.0 mW
 SRAM macros, assumed (2.0 mW a data macro, 0.4 mW a    22.4 mW
 tag or metadata macro)
 Total                                                  129.9 mW
 =====================================================  ==========
 
 The worst drop of each net lies at the SRAM macros of the north strip, and
-three quarters of the power is macro power, so the drop is an estimate
-(section 9). The drop of the core's grid up to the straps adds to the
-block's own and must fit in the core's share of the chip's limit. The drop
+three quarters of the power is macro power. The drop is therefore an
+estimate (section 9). The drop of the core's grid up to the straps adds to
+the block's and must fit in the core's share of the chip's limit. The drop
 with the core's actual feed is not yet measured.
 
 7 Hand-off views
@@ -579,7 +593,7 @@ from the flat block's clock arrival at the synchronizer.
 The block uses M1 to M7 only, and its GDS, LEF and DEF hold no shape on M8,
 M9, V7 or V8. Every view is made against a seven-layer technology that
 ``flow/make_tech.py`` builds from the installed kit into ``build/tech``. The
-script is a deliverable of the block, since every later drop of the kit must
+script is a deliverable of the block, since each later drop of the kit must
 be trimmed the same way before the block's views are rebuilt or read.
 
 8.1 What the script removes
@@ -620,18 +634,18 @@ or when its output still does.
    * - ``lef/asap7sc7p5t_28_{R,L,SL}_1x_220121a.lef``, ``lef/fakeram7_*.lef``
      - Same names
      - Nothing
-     - Copied, so that every view reads one folder
+     - Copied, and all views read one folder
 
 V9 and Pad leave the technology LEF only. Their GDS layers, the layer map
-entry of V9 and the kit's rule decks are unchanged, so the kit's decks
+entry of V9 and the kit's rule decks are unchanged, and the kit's decks
 apply to the block as they stand.
 
 8.2 Running it on a new drop of the kit
 ---------------------------------------
 
 The script reads the kit from ``$FLOW_HOME/platforms/asap7`` unless given
-``--platform``, and writes only the files whose content changes, so that an
-unchanged kit reruns no later stage. It runs with the Python that has the
+``--platform``, and writes only the files whose content changes. An
+unchanged kit then reruns no later stage. It runs with the Python that has the
 klayout module:
 
 ::
@@ -655,7 +669,7 @@ until the names in the script are updated. Run 6's build printed:
 ---------------
 
 ``flow/check_layers.py`` shows the result. ``make check-layers`` builds the
-technology and runs the check on every LEF in ``build/tech``, and ``make
+technology and runs the check on all LEFs in ``build/tech``, and ``make
 views`` runs it on the routed DEF, the GDS and the LEF view. It takes the
 names of the removed layers, the kit's vias through them and their GDS
 numbers from the kit itself. Its exit codes are as follows.
@@ -716,7 +730,7 @@ Way    Data macro                Tag macro                  Metadata macro
 =====  ========================  =========================  ========================
 
 Every figure that rests on the fakeram models is an estimate. These are
-timing through the macros at every corner (their views are typical only and
+timing through the macros at all corners (their views are typical only and
 carry a 10% derate), the macros' clock arrival of section 3.1, the macro
 power of section 6.3, and the static drop, whose worst points lie at the
 macros. The sign-off marks the same figures as estimates.
@@ -724,11 +738,12 @@ macros. The sign-off marks the same figures as estimates.
 10 Open items
 =============
 
-The sign-off run of run 6 had not ended when these notes were written. Its
-checks of function, logic, layout, power, IR, DRC and LVS had passed, and its
-checks of the clock tree, the SDC, the constraints, the exceptions, the
-goals and the record were still running. The open items and known
-weaknesses of the block are as follows.
+Run 6 ended with the verdict SIGNOFF FAIL. Its 28 checks of function,
+logic, timing, layout, power, IR, DRC and LVS passed, and the only failure
+is the record check, because run 6 was not run with ``--record`` and the
+sign-off's run record has no row for the block. A run with
+``make signoff SIGNOFF_FLAGS=--record``, whose row is committed, closes it.
+The open items and known weaknesses of the block are as follows.
 
 .. list-table::
    :header-rows: 1
@@ -737,6 +752,9 @@ weaknesses of the block are as follows.
    * - Item
      - Figure
      - Source
+   * - Sign-off record
+     - No row for the block in the sign-off's run record
+     - Run 6, record
    * - SRAM layout
      - The 24 SRAM macros are empty cells in the GDS (section 9)
      - Run 6 GDS
