@@ -36,7 +36,7 @@ Core aspect, north-south           1.300
 Core margin                        2.160 um on each side
 Utilization at the floorplan       56.0% (10,728 um2 of cells with scan and
                                    13,645 um2 of macros)
-Utilization, routed                62.0% (13,176 um2 of cells)
+Utilization, routed                62.0%
 Standard cells                     86,012, without 5,630 taps and the fill
 SRAM macros                        24, fixed (section 9)
 =================================  ===========================================
@@ -310,10 +310,9 @@ is given in interface section 9. They connect as follows.
      - May be asserted and released asynchronously. It reaches only the
        first stage of a two-flop synchronizer on ``clk``. It must stay low
        for at least three ``clk`` cycles with ``clk`` running, the shortest
-       pulse that the testbench applies. Its wire to the
-       synchronizer is bounded to 909 ps without clock latency and has no
-       hold check. Run 6 leaves 844 ps of that bound at SS and 880 ps at
-       FF.
+       pulse that the testbench applies. Its wire to the synchronizer is
+       bounded to 909 ps without clock latency and has no hold check. Run
+       6 leaves 844 ps of that bound at SS and 880 ps at FF.
    * - ``ahb_hresetn``
      - Fabric reset (HRESETn)
      - Synchronous to ``hclk``, asserted and released on an ``hclk`` edge
@@ -412,9 +411,9 @@ Net       Count  Width     Pitch     x of the centres    y
 
 Each ``VSS`` strap lies 5.4 um west of a ``VDD`` strap. The stack has no
 layer above M7, and the LEF obstructs M7 between the straps. The core
-therefore cannot run its M7 grid across the block. It must feed the straps along
-their length, from bumps over them, because the straps alone cannot carry
-the block's current from their ends. By a hand estimate from run 6's
+therefore cannot run its M7 grid across the block. It must feed the straps
+along their length, from bumps over them, because the straps alone cannot
+carry the block's current from their ends. By a hand estimate from run 6's
 figures, 129.9 mW at 0.70 V is 10.9 mA a strap, and a strap of 0.544 um
 at 0.401 ohm a square has 175 ohm over its 237.9 um. Fed at both ends with
 the current spread evenly, it would drop 10.9 mA x 175 ohm / 8, about
