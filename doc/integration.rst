@@ -669,9 +669,9 @@ until the names in the script are updated. Run 6's build printed:
 
 ``flow/check_layers.py`` shows the result. ``make check-layers`` builds the
 technology and runs the check on all LEFs in ``build/tech``, and ``make
-views`` runs it on the routed DEF, the GDS and the LEF view. It takes the
-names of the removed layers, the kit's vias through them and their GDS
-numbers from the kit itself. Its exit codes are as follows.
+views`` runs it on the routed DEF, the GDS and the LEF view. It reads the
+kit's vias through the removed layers and their GDS numbers from the kit
+itself. Its exit codes are as follows.
 
 ====  ========================================================================
 Exit  Meaning
