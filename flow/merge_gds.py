@@ -19,7 +19,7 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--lyt", required=True, help="KLayout technology with the LEF files")
     parser.add_argument("--gds", nargs="+", required=True, help="GDS of the cell libraries")
-    parser.add_argument("--black-box", default="", help="masters with no GDS, kept as their LEF abstract")
+    parser.add_argument("--black-box", default="", help="masters with no GDS, left as the empty cells that the DEF reader makes")
     parser.add_argument("--out", required=True)
     arguments = parser.parse_args()
 
