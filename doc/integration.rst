@@ -244,24 +244,21 @@ tree. The ``hclk`` tree is a small one in the south-east.
 The core balances its tree against the block's insertion delay. The
 arrivals below are run 6's, in the functional mode with extracted
 parasitics. Each is midway between the early and the late arrival with the
-5% derates. The register figures are the sign-off's own, and the macro
-figures were read from run 6's routed database and parasitics with the
-functional SDC in the same way.
+5% derates, and all are the sign-off's own.
 
 =========  =================  ======  ========  ========  ========
 Clock      Sinks              Corner  Mean      Least     Most
 =========  =================  ======  ========  ========  ========
 core_clk   16,237 registers   SS      396.3 ps  384.9 ps  428.4 ps
-core_clk   24 SRAM macros     SS      393.0 ps  336.7 ps  419.2 ps
 core_clk   16,237 registers   FF      217.5 ps  209.4 ps  236.3 ps
-core_clk   24 SRAM macros     FF      216.7 ps  184.6 ps  231.1 ps
 ahb_clk    96 registers       SS      122.0 ps  121.5 ps  122.5 ps
 ahb_clk    96 registers       FF      64.0 ps   63.6 ps   64.9 ps
 =========  =================  ======  ========  ========  ========
 
-The earliest macro is the data macro of way 1, 60 ps before the register
-mean at SS and 33 ps at FF. The macro figures rest on the SRAMs' clock pin
-models and are estimates (section 9).
+The SRAM macros hang on the same tree but are not among these sinks. On
+the worst setup path of run 6 the tag macro of way 1 is clocked 82 ps
+before the reference register at SS. Their arrivals rest on the SRAMs'
+clock pin models and are estimates (section 9).
 
 The port budgets of section 2 count from a reference register at the mean
 (``at_mean_arrival`` in the SDC), which the sign-off picks at each corner.
