@@ -73,15 +73,22 @@ tech:
 check-layers: tech
 	$(PYTHON) flow/check_layers.py --platform $(PLATFORM_DIR) $(TECH_DIR)/*.lef
 
-# The layer check must reject a LEF with a pin on M8.
+# The layer check must reject a LEF with a pin on M8, and a GDS with a box
+# on M8.
+BAD_GDS = $(BUILD_DIR)/cases/bad_layers.gds
+
 check-layers-fail:
-	@status=0; \
-	$(PYTHON) flow/check_layers.py --platform $(PLATFORM_DIR) tests/cases/bad_layers.lef || status=$$?; \
-	if [ $$status -ne 1 ]; then \
-	  echo "check-layers-fail: expected exit 1 on tests/cases/bad_layers.lef, got $$status"; \
-	  exit 1; \
-	fi; \
-	echo "check-layers-fail: bad_layers.lef rejected as expected"
+	mkdir -p $(dir $(BAD_GDS))
+	$(PYTHON) tests/cases/make_bad_gds.py --platform $(PLATFORM_DIR) --out $(BAD_GDS)
+	@for case in tests/cases/bad_layers.lef $(BAD_GDS); do \
+	  status=0; \
+	  $(PYTHON) flow/check_layers.py --platform $(PLATFORM_DIR) $$case || status=$$?; \
+	  if [ $$status -ne 1 ]; then \
+	    echo "check-layers-fail: expected exit 1 on $$case, got $$status"; \
+	    exit 1; \
+	  fi; \
+	  echo "check-layers-fail: $$case rejected as expected"; \
+	done
 
 # ----------------------------------------------------------------------------
 # Synthesis and equivalence
