@@ -28,10 +28,15 @@ Run   Commit    Stage    WNS (ps)   TNS (ps)   Hold (ps)   Overflow   DRC   Area
 3     a4b2276   finish   +6.3       0          +12.4       0          0     13,273       03_scan_enable_and_tech.rst
 4     751b0f5   finish   +5.8       0          +12.4       0          0     13,311       04_tag_macro_grid.rst
 5     f00c150   finish   +5.2       0          +10.4       0          0     13,340       05_denser_straps.rst
+6     04865d8   finish   +5.2       0          +10.4       0          0     13,340       06_whole_signoff.rst
+7     40d3e87   finish   +5.2       0          +10.4       0          0     13,340       07_recorded_signoff.rst
 ====  ========  =======  =========  =========  ==========  =========  ====  ===========  ============================
 
 Run 1 ran the flow scripts by hand on the netlist of commit 91cba89, before
-the Makefile drove them; runs 2 to 4 are ``make views`` from a clean
-build folder. Run 4's grid change was taken back. Run 3 has the last full
-sign-off run; run 5, with denser straps, is what the flow builds now, and
-only its power and IR checks have run.
+the Makefile drove them; runs 2 to 5 are ``make views`` from a clean
+build folder. Run 4's grid change was taken back. Runs 6 and 7 are
+``make signoff`` from an empty build folder, and rebuilt run 5's layout
+exactly. Run 6 was the first whole sign-off run, which failed only its
+record check. Run 7, from a clean checkout, ended in SIGNOFF PASS and wrote
+``runs/signoff.csv``, which the sign-off command generates with
+``--record``.
