@@ -18,7 +18,8 @@ specification".
 The measured figures in these notes come from run 6, the sign-off run on
 the layout that the flow builds at commit 04865d8. The flow has built the
 same layout since commit f00c150, whose record is run 5 in "Macro-op cache:
-layout runs". Figures that rest on the SRAM models are estimates (section
+layout runs", and run 7 (commit 40d3e87, SIGNOFF PASS) gave the same
+sign-off figures. Figures that rest on the SRAM models are estimates (section
 9), and figures that run 6 does not give are marked as not yet measured.
 
 1.1 Outline
@@ -569,7 +570,8 @@ to within 2 ps, or the check fails.
        flat block.
      - 1.3 to 2.1 ps
 
-After these parts no group differed by more than 1.3 ps at either corner.
+After these parts no group differed by more than 1.3 ps at either corner
+in the build of run 7.
 The check has no generated clock to account for, since the block has none.
 
 A top that times the block through its Liberty view must therefore count
@@ -734,12 +736,11 @@ macros. The sign-off marks the same figures as estimates.
 10 Open items
 =============
 
-Run 6 ended with the verdict SIGNOFF FAIL. Its 28 checks of function,
-logic, timing, layout, power, IR, DRC and LVS passed, and the only failure
-is the record check, because run 6 was not run with ``--record`` and the
-sign-off's run record has no row for the block. A run with
-``make signoff SIGNOFF_FLAGS=--record``, whose row is committed, closes it.
-The open items and known weaknesses of the block are as follows.
+Run 7, ``make signoff`` from a clean checkout of commit 40d3e87 with the
+same layout as run 6, ended with the verdict SIGNOFF PASS and wrote the
+sign-off's run record. Run 6 had failed only its record check, for want of
+that record. The open items and known weaknesses of the block are as
+follows.
 
 .. list-table::
    :header-rows: 1
@@ -748,9 +749,6 @@ The open items and known weaknesses of the block are as follows.
    * - Item
      - Figure
      - Source
-   * - Sign-off record
-     - No row for the block in the sign-off's run record
-     - Run 6, record
    * - SRAM layout
      - The 24 SRAM macros are empty cells in the GDS (section 9)
      - Run 6 GDS
@@ -795,6 +793,6 @@ The open items and known weaknesses of the block are as follows.
        unspecified
      - Run 6, mutants
    * - Test time
-     - ``make ci`` takes about 100 minutes against the aim of 30, the
-       mutants about 60 of them
-     - Sign-off pending list
+     - Closed. ``make ci`` took 927 s from a clean clone of commit 40d3e87,
+       with the bench, mutants and coverage beside the layout
+     - CI run on this machine

@@ -11,53 +11,47 @@ two register stages, and has an AHB-Lite port for configuration and debug
 reads. The block is flat, on ASAP7 with the seven-layer stack (M1 to M7),
 at 1.10 GHz.
 
-![Routed layout, run 3](runs/layout_routed.png)
+![Routed layout, run 7](runs/layout_routed.png)
 
 ## Status
 
-**Not signed off.** The last whole sign-off run
-(`signoff run signoff/macro_op_cache.toml`, on run 3 at commit a4b2276,
-with the bench of commit e8451d3) passed every check that had ended when
-this README was written but static IR drop, 5.0% on VDD and 5.1% on VSS
-against 3%, at the tag and metadata towers. Its clocks, sdc, constrained,
-exceptions, goals and record checks were still running; the early run
-(`make early`) passes sdc, constrained and exceptions on the synthesized
-netlist in both modes. The flow now builds run 5 (commit f00c150), whose denser
-M5 and M6 straps bring the drop to 1.63%. Its own sign-off run was under
-way at this writing: IR (on its own) and bench, coverage, equiv, rtl,
-structure, crossings, placement, macros, grid, LVS and power had passed;
-slack, electrical, routing, DRC, gatesim, mutants and the timing audits
-had not ended. The remaining open items are in
-[signoff/pending](signoff/pending). The RTL is frozen at commit 940fa80
-(section "RTL freeze" below).
+**Signed off.** `make signoff` on a clean checkout of commit 40d3e87, from
+an empty build folder (run 7), built the layout, passed the project's own
+checks and ended with
 
-Figures below come from run 3 (`make views` at commit a4b2276; its RTL
-differs from the frozen RTL in comments only) and its sign-off run, unless
-the row names run 5. The run records are in [runs/](runs/runs.rst), with excerpts of the sign-off
-reports.
+    SIGNOFF PASS macro_op_cache: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Run 7 wrote the sign-off figures to [runs/signoff.csv](runs/signoff.csv)
+(`--record`), against which later runs are compared. Every figure below
+comes from run 7 unless the row says otherwise; the records of runs 6 and 7
+in [runs/](runs/runs.rst) hold excerpts of the sign-off reports and the
+worst paths. What stays open is listed under "Open items".
 
 ## Targets and results
 
 The targets are those of the specification and its locked limits
 (signoff/macro_op_cache.limits.toml).
 
-| Target | Specification | Measured | Source |
+| Target | Specification | Measured (run 7) | Source |
 |---|---|---|---|
-| Core clock | 1.10 GHz (909 ps), setup and hold met at SS and FF with 5% OCV, 30/8 ps uncertainty | setup +11.7 ps (SS), hold +11.4 ps (FF), every mode and corner | sign-off, slack |
+| Core clock | 1.10 GHz (909 ps), setup and hold met at SS and FF with 5% OCV, 30/8 ps uncertainty | setup +13.7 ps (func, SS), hold +11.1 ps (FF) | sign-off, slack |
 | Fabric clock | 400 MHz (2.5 ns), 75/8 ps uncertainty | met in both modes | sign-off, slack |
-| Scan shift | 100 MHz on both clocks | met | sign-off, slack (mode shift) |
-| Port budgets | fetch in 410 / out 455 ps, fill in 365, flush 500, rename out 455, pass-through 365, AHB 1.0 ns | met, constraints as specified | sign-off, sdc and slack |
-| SLVT share | at most 35% of instances | 1.9% | `scripts/check_vt_share.py` on run 3 |
-| Outline | rectangle 1.3:1, taller north-south, 56% starting utilization | core 182.95 x 237.87 um (1.30:1), 56.0% at the floorplan, 61.5% routed | `scripts/check_utilization.py`, run 3 |
-| Layers | M1 to M7 only; no shape on M8, M9, V7, V8 in GDS and LEF | none found in DEF, GDS and LEF | `flow/check_layers.py` on run 3 |
-| Strap share | M7 at most 25%, M6 at most 15% of tracks | run 3: M7 11.7%, M6 7.1%; run 5: M7 11.7%, M6 14.0% | floorplan stage |
-| Static IR drop | 3% per rail | run 3: **VDD 5.0%, VSS 5.1% (fails)**; run 5: 1.63% (11.4 mV) | sign-off, ir |
-| Instances | about 85,000 (estimate) | 85,990 placed cells and 24 macros (55,343 synthesized) | run 3 |
+| Scan shift | 100 MHz on both clocks | met, worst +476 ps (a bounded crossing) | sign-off, slack (mode shift) |
+| Port budgets | fetch in 410 / out 455 ps, fill in 365, flush 500, rename out 455, pass-through 365, AHB 1.0 ns | met; port registers within 24.5 ps of the mean arrival (bar 45 ps) | sign-off, sdc, clocks and slack |
+| Clock tree | clock-pin slew at most 60 ps | 31.0 ps; skew 43.5 ps | sign-off, clocks |
+| SLVT share | at most 35% of instances | 1.5% (1,323 of 86,036 instances) | `scripts/check_vt_share.py` |
+| Outline | die at most 45,800 um2, core 1.29 to 1.31 north-south over east-west, 56% starting utilization | die 187.272 x 242.190 um (45,355 um2), core aspect 1.3002, 56.0% at the floorplan, 62.0% routed | sign-off, goals; `scripts/check_utilization.py` |
+| Layers | M1 to M7 only; no shape on M8, M9, V7, V8 in GDS and LEF | none in the DEF, GDS and LEF | `flow/check_layers.py` |
+| Strap share | M7 at most 25%, M6 at most 15% of tracks | M7 11.7%, M6 14.0% | floorplan stage |
+| Static IR drop | 3% per rail | 1.63% (11.4 mV) on VDD | sign-off, ir |
+| Instances | about 85,000 (estimate) | 86,012 placed cells and 24 macros (55,638 synthesized) | sign-off, size and placement |
 | Hit windows per cycle | 1.0 | 1.0 | bench workload, FIGURE hit_window_rate |
 | Micro-ops per lane per cycle | 1.0 | 1.0 | bench workload, FIGURE uop_rate_per_lane |
 | Hit latency | at most 8 cycles | largest 6 in the workload | bench workload |
+| Verification | coverage 90%, mutants 26/30 and 14/20 | lines 99.8%, branches 99.6%, mutants 29/30 and 20/20 | sign-off, coverage and mutants |
 | Router violations, LVS, DRC | none | none; DRC on 95 of 475 windows | sign-off, routing, lvs, drc |
-| Power | (no target) | 129 mW at the typical corner with the workload's activity | sign-off, power |
+| Power | (no target) | 129.9 mW at the typical corner with the workload's activity | sign-off, power |
+| CI time | under 30 minutes | 927 s from a clean clone of 40d3e87 | `.ci/run` |
 
 ## Tools
 
@@ -76,14 +70,20 @@ cut layer without vias; no GDS layer or deck changes.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: bench and mutants through the sign-off command, the flow through finish, the routed-database gate, the early sign-off on the placed DEF, the hand-off views, layer, supply-pin, floorplan and timing-abstract checks with their failing cases, equivalence of the final netlist with the RTL |
+| `make ci` | The test command (`.ci/run`): the bench, mutants and coverage through the sign-off command, beside the flow through finish at 8 threads; then the hand-off views, the layer, supply-pin, floorplan and timing-abstract checks with their failing cases, the routed-database gate, the early sign-off on the placed DEF, and equivalence of the final netlist with the RTL |
 | `make test` | The bench through the sign-off command (about 2 minutes) |
-| `make synth`, `make layout`, `make views` | Synthesis, floorplan to finish, hand-off views in `build/views` (GDS, LEF, Liberty and SPEF per corner, netlist, SDC per mode) with their manifest |
-| `make check-abstract` | The Liberty views against the flat block, port group by port group, at each corner (about 15 seconds after the views) |
-| `make signoff` | Everything from a clean checkout to GDS, the project's own checks, then the sign-off command |
+| `make synth`, `make layout` | Synthesis, and floorplan to finish |
+| `make views` | Every hand-off view in `build/views` (merged GDS, abstract LEF, Liberty and SPEF per corner, routed netlist, SDC per mode) with `manifest.txt` giving each file's size, SHA-256 and the commit that built it |
+| `make check-abstract` | The Liberty views against the flat block, port group by port group, at each corner |
+| `make xcheck`, `make xcheck-fail` | Four-state runs of the bench around each reset, and the same runs on a copy of the RTL that lost one reset, which must fail |
+| `make signoff` | Everything from a clean checkout to GDS, the project's own checks with their failing cases, then the whole sign-off command (`SIGNOFF_JOBS` cores, 8 by default; `SIGNOFF_FLAGS=--record` rewrites `runs/signoff.csv`) |
+| `signoff run signoff/macro_op_cache.toml --release` | The release bars, on the build that `make signoff` left |
 
-`build/` may be a link to a folder elsewhere; a clean checkout builds into a
-new folder. A stage is redone when the content of its inputs changes.
+A whole `make signoff` takes about 100 minutes on this machine's 15 cores,
+of which the sign-off command's port-by-port timing audit takes about 70
+on one core per mode. `build/` may be a link to a folder elsewhere; a clean
+checkout builds into a new folder. A stage is redone when the content of
+its inputs changes.
 
 ## Layout of the repository
 
@@ -95,21 +95,17 @@ new folder. A stage is redone when the content of its inputs changes.
 | `constraints/` | SDC of the functional and scan-shift modes |
 | `flow/` | Technology build, floorplan, grid, scan, placement, clock tree, routing, ECO and finishing stages, and their checks |
 | `tools/` | Everything that names a tool: commands, synthesis script, equivalence job, log excerpts |
-| `scripts/`, `tests/` | Own checks (SLVT share, utilization, scan shift simulation, four-state reset runs) and their failing inputs |
+| `scripts/`, `tests/` | Own checks (SLVT share, utilization, scan shift simulation, four-state reset runs, views manifest) and their failing inputs |
 | `signoff/` | Sign-off configuration, locked limits and the list of open items |
 | `doc/` | Design specification, interface specification, design review, integration notes |
 | `runs/` | Run table, run records, sign-off figures and the layout picture |
 
 ## Open items
 
-Open items are listed in [signoff/pending](signoff/pending), each with its
-figure and cause:
+The block is signed off; what stays open or unchecked is listed here, and
+the one row that the project keeps open is in
+[signoff/pending](signoff/pending).
 
-- The sign-off of run 5 (the flow's present grid) had not ended at this
-  writing (see Status); run 3, with the last whole sign-off run, fails
-  static IR drop (5.0% and 5.1%).
-- `make ci` takes about 100 minutes, against the 30-minute aim: the
-  mutants alone take about an hour.
 - The four-state reset runs (`make xcheck`) fail on a copy of the RTL
   without the reset of `error_second_q` (`make xcheck-fail`), but they
   still pass when any one of 34 of the 75 assignments in reset branches is
@@ -123,20 +119,33 @@ figure and cause:
   leaves no valid line, so every lookup of a thread misses until a fill of
   that thread ends, and the last beat of that fill, or a flush of the
   thread, sets the flag to a value that does not depend on the old one.
-- The SRAM views are typical-only fakeram models, so every path and power
-  figure through the 24 macros is an estimate, as the sign-off command
+- The SRAM views are typical-only fakeram models, and the kit has no GDS
+  for them, so the 24 macros are empty cells in the GDS and every path,
+  power and IR figure through them is an estimate, as the sign-off command
   notes.
+- The static drop of 1.63% assumes each M7 strap held at the supply along
+  its length. The stack has no layer above M7, so the core must feed the
+  straps from its bumps or along its own M7 grid; fed from their ends
+  only, a hand estimate gives about 240 mV ("Macro-op cache: integration
+  notes", section 6.1).
+- DRC ran on 95 of the die's 475 windows, and 67,344 markers in 12 rules
+  that stock blocks also break were not judged.
 - The hand-off Liberty views are written for the slow and fast corners
-  only.
+  only, and the hand-off SDCs read the sign-off command's helper for the
+  mean clock arrival.
+- The timing margin is thin: +13.7 ps setup on the fetch address into the
+  tag macros, +11.1 ps hold ("Run 6: first whole sign-off run and the
+  worst paths", section 3).
 
 Weaknesses found while verifying and not yet removed: one mutant (extra
 queue-bank writes past the write pointer) changes only `rename_uop` in
 slots presented with `rename_valid` low, which the interface specification
 leaves unspecified, so no test can see it. The runs `+test=random` are
-dominated by cancelled windows (about 65% of lookups), since their
+dominated by cancelled windows (71% and 63% of lookups), since their
 stimulus keeps fetching a thread with an outstanding miss. The runs
 `+test=random_frontend` stop a thread at its miss, as a front end does,
-and give about 65% hits and 17% cancelled windows.
+and give 65% hits, 18% misses and 17% cancelled windows; the cancelled
+ones are windows taken in the two cycles between a miss and its response.
 
 ## RTL freeze
 
