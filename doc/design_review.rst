@@ -182,3 +182,59 @@ The findings, their fixes and the runs that cover them are as follows.
      - A way is eligible only when it and, for a line of a two-line window,
        its partner's way are unlocked.
      - Bench run fill_evict
+
+3 Review of the routed block
+============================
+
+A later review of the first routed block raised A1 to A6, on the sign-off,
+the checks and the bench. Each has a fix, and the run that shows it is
+named. The findings are as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 38 22
+
+   * - ID
+     - Finding
+     - Fix
+     - Run
+   * - A1
+     - No whole sign-off run had ended on any layout, because the
+       port-by-port timing audit outlasted the session.
+     - ``make signoff`` is started first, from an empty build folder, and
+       planned around the audit (about 70 minutes on one core per mode).
+     - Run 6 ended every check. Run 7 ended in SIGNOFF PASS
+   * - A2
+     - The allowance for unread inputs named ``ahb_hwdata[1*]``, ``[2*]``
+       and ``[3*]``, which also match bits 1 to 3 and 10 to 13, which the
+       registers read.
+     - The allowance names exactly bits 14 to 31.
+     - Runs 6 and 7, structure
+   * - A3
+     - The four-state reset runs had never failed on a bad input, and a
+       copy without the outstanding-miss flags' reset passed.
+     - The AHB response is checked just before every edge, every register
+       is read back from the first cycle after the fabric reset, and core
+       resets fall inside fills and with rename stalled. ``make
+       xcheck-fail`` removes the reset of ``error_second_q`` and must fail.
+       41 of 75 single lost resets are now seen. The outstanding-miss flags'
+       lost reset changes no port, which stays listed.
+     - Run 7, ``xcheck`` and ``xcheck-fail``
+   * - A4
+     - The random runs were dominated by cancelled windows, because the
+       stimulus kept fetching a thread with an outstanding miss.
+     - Runs ``+test=random_frontend`` (seeds 1 and 2) stop a thread at its
+       miss until its fill ends or it is flushed. They give 65% hits, 18%
+       misses and 17% cancelled windows. Every run prints its shares.
+     - Run 7, bench and coverage (lines 99.8%, branches 99.6%)
+   * - A5
+     - ``make ci`` took about 100 minutes against the 30-minute aim.
+     - The bench, mutants and coverage run beside the layout, on 7 and 8
+       pinned cores.
+     - CI of commit 40d3e87, 927 s
+   * - A6
+     - The records did not show the worst paths, nor the slack of the
+       count-mispredict loop and the pass-through stages.
+     - The record of run 6 gives the three worst setup paths of each mode
+       at SS, the three worst hold paths at FF, and both risks by name.
+     - Run 6 record, section 3
