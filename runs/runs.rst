@@ -30,6 +30,7 @@ Run   Commit    Stage    WNS (ps)   TNS (ps)   Hold (ps)   Overflow   DRC   Area
 5     f00c150   finish   +5.2       0          +10.4       0          0     13,340       05_denser_straps.rst
 6     04865d8   finish   +5.2       0          +10.4       0          0     13,340       06_whole_signoff.rst
 7     40d3e87   finish   +5.2       0          +10.4       0          0     13,340       07_recorded_signoff.rst
+8     2fb55d3   finish   +5.2       0          +10.4       0          0     13,340       Release 1.0 note
 ====  ========  =======  =========  =========  ==========  =========  ====  ===========  ============================
 
 Run 1 ran the flow scripts by hand on the netlist of commit 91cba89, before
@@ -39,4 +40,7 @@ build folder. Run 4's grid change was taken back. Runs 6 and 7 are
 exactly. Run 6 was the first whole sign-off run, which failed only its
 record check. Run 7, from a clean checkout, ended in SIGNOFF PASS and wrote
 ``runs/signoff.csv``, which the sign-off command generates with
-``--record``.
+``--record``. Run 8 is release 1.0: ``make signoff`` and then
+``signoff run --release`` on a clean checkout of commit 2fb55d3, both ending
+in SIGNOFF PASS with the record check passed ("Macro-op cache: release
+1.0").

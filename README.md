@@ -21,6 +21,12 @@ checks and ended with
 
     SIGNOFF PASS macro_op_cache: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
+Release 1.0 is commit 2fb55d3 (tag `v1.0`): on a clean checkout of it,
+`make signoff` and then `signoff run signoff/macro_op_cache.toml --release`
+both ended with `SIGNOFF PASS macro_op_cache: 29 passed`, their record
+check matching run 7's figures ("Macro-op cache: release 1.0", with the
+views' manifest).
+
 Run 7 wrote the sign-off figures to [runs/signoff.csv](runs/signoff.csv)
 (`--record`), against which later runs are compared. Every figure below
 comes from run 7 unless the row says otherwise; the records of runs 6 and 7
@@ -97,7 +103,7 @@ its inputs changes.
 | `tools/` | Everything that names a tool: commands, synthesis script, equivalence job, log excerpts |
 | `scripts/`, `tests/` | Own checks (SLVT share, utilization, scan shift simulation, four-state reset runs, views manifest) and their failing inputs |
 | `signoff/` | Sign-off configuration, locked limits and the list of open items |
-| `doc/` | Design specification, interface specification, design review, integration notes |
+| `doc/` | Design specification, interface specification, design review, integration notes, release note |
 | `runs/` | Run table, run records, sign-off figures and the layout picture |
 
 ## Open items
