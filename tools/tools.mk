@@ -17,3 +17,8 @@ SIM_THREAD_FLAGS  = --threads $(SIM_THREADS) --build-threads $(SIM_THREADS)
 # Synthesis script and equivalence job, run by the top-level targets
 SYNTH_SCRIPT = tools/synth.tcl
 EQUIV_SCRIPT = tools/equiv.py
+
+# Options of the place-and-route tool beyond OpenROAD's commands, read by
+# flow/settings.tcl
+LAYOUT_HOOKS = tools/layout_hooks.tcl
+export LAYOUT_HOOKS
