@@ -119,7 +119,7 @@ READ_ONLY_TCL = flow/check_abstract.tcl
 
 # $(call stage,NAME,PREVIOUS DATABASE OR NONE)
 define stage
-	$(call stamped,$(LAYOUT_DIR)/$(1).odb,flow/$(1).tcl flow/settings.tcl $(filter-out $(wildcard flow/[0-9]_*.tcl) $(READ_ONLY_TCL),$(wildcard flow/*.tcl)) flow/merge_gds.py $(2) $(SDC_FUNC) $(SDC_SHIFT),THREADS=$(THREADS), \
+	$(call stamped,$(LAYOUT_DIR)/$(1).odb,flow/$(1).tcl flow/settings.tcl $(filter-out $(wildcard flow/[0-9]_*.tcl) $(READ_ONLY_TCL),$(wildcard flow/*.tcl)) flow/merge_gds.py $(LAYOUT_HOOKS) $(2) $(SDC_FUNC) $(SDC_SHIFT),THREADS=$(THREADS), \
 	  $(PNR) flow/$(1).tcl 2>&1 | tee $(LAYOUT_DIR)/$(1).log)
 endef
 
@@ -251,14 +251,15 @@ check-abstract-fail-steps:
 # Floorplan and scan targets
 # ----------------------------------------------------------------------------
 
+# The chains are checked as the clock tree stage leaves them, reordered.
 FLOORPLAN_CHECK = $(PYTHON) flow/check_floorplan.py --lef-dir $(TECH_DIR) \
-                    --floorplan $(LAYOUT_DIR)/1_floorplan.def --placed $(LAYOUT_DIR)/2_place.def
+                    --floorplan $(LAYOUT_DIR)/1_floorplan.def --placed $(LAYOUT_DIR)/3_cts.def
 
-check-floorplan: place
+check-floorplan: cts
 	$(FLOORPLAN_CHECK) --settings flow/settings.tcl
 
 # The check must reject settings that break the floorplan targets.
-check-floorplan-fail: place
+check-floorplan-fail: cts
 	@status=0; \
 	$(FLOORPLAN_CHECK) --settings tests/cases/floorplan_bad_settings.tcl || status=$$?; \
 	if [ $$status -ne 1 ]; then \
@@ -274,12 +275,13 @@ early-placed: place
 # Scan shift and layout share checks
 # ----------------------------------------------------------------------------
 
+# The chains are stitched in placement and reordered after the clock tree.
 scan-sim: finish
-	PYTHON=$(PYTHON) tests/scan/run_scan.sh $(LAYOUT_DIR)/7_finish.v $(LAYOUT_DIR)/2_place.log
+	PYTHON=$(PYTHON) tests/scan/run_scan.sh $(LAYOUT_DIR)/7_finish.v $(LAYOUT_DIR)/3_cts.log
 
 # The shift test must fail on a copy with one chain link cut.
 scan-sim-fail: finish
-	PYTHON=$(PYTHON) tests/scan/break_chain.sh $(LAYOUT_DIR)/7_finish.v $(LAYOUT_DIR)/2_place.log
+	PYTHON=$(PYTHON) tests/scan/break_chain.sh $(LAYOUT_DIR)/7_finish.v $(LAYOUT_DIR)/3_cts.log
 
 check-vt: finish
 	$(PYTHON) scripts/check_vt_share.py $(LAYOUT_DIR)/7_finish.def --limit 35

@@ -195,6 +195,13 @@ foreach entry $hung {
 }
 
 # ----------------------------------------------------------------------------
+# Scan chains by leaf clock net
+# ----------------------------------------------------------------------------
+
+source $FLOW_DIR/scan_reorder.tcl
+estimate_parasitics -placement
+
+# ----------------------------------------------------------------------------
 # Timing repair behind the tree
 # ----------------------------------------------------------------------------
 
@@ -202,11 +209,11 @@ global_connect
 
 estimate_parasitics -placement
 repair_design -slew_margin $SLEW_MARGIN -cap_margin $CAP_MARGIN
-repair_timing -setup_margin $SETUP_SLACK_MARGIN -hold_margin $HOLD_SLACK_MARGIN
+repair_timing -setup_margin $SETUP_SLACK_MARGIN -hold_margin $HOLD_SLACK_MARGIN {*}$HOLD_REPAIR_OPTIONS
 
 # Hold buffers on long nets can break the slew limit; mend that, then hold again
 repair_design -slew_margin $SLEW_MARGIN -cap_margin $CAP_MARGIN
-repair_timing -hold -hold_margin $HOLD_SLACK_MARGIN
+repair_timing -hold -hold_margin $HOLD_SLACK_MARGIN {*}$HOLD_REPAIR_OPTIONS
 detailed_placement
 check_placement -verbose
 global_connect

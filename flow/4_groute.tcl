@@ -19,7 +19,7 @@ global_route -congestion_report_file $LAYOUT_DIR/4_groute_congestion.rpt
 
 estimate_parasitics -global_routing
 repair_design -slew_margin $SLEW_MARGIN -cap_margin $CAP_MARGIN
-repair_timing -setup_margin $SETUP_SLACK_MARGIN -hold_margin $HOLD_SLACK_MARGIN
+repair_timing -setup_margin $SETUP_SLACK_MARGIN -hold_margin $HOLD_SLACK_MARGIN {*}$HOLD_REPAIR_OPTIONS
 detailed_placement
 check_placement -verbose
 global_connect

@@ -7,6 +7,7 @@ source [file join [file dirname [info script]] settings.tcl]
 set ::clock_tree_built 1
 load_stage 5_route $CORNERS
 set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
 
 proc misses {} {
   extract_parasitics -ext_model_file $::EXTRACTION_RULES -for_timing
@@ -18,7 +19,7 @@ proc misses {} {
   set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
   set_case_analysis 0 [get_ports scan_en]
   puts [format "eco: worst setup slack %.1f ps, hold %.1f ps, %d slew and capacitance misses" $setup $hold $electrical]
-  return [expr {$setup < 0 || $hold < $::HOLD_SLACK_MARGIN / 2.0 || $electrical > 0}]
+  return [expr {$setup < $::ECO_SETUP_SLACK_MARGIN || $hold < $::ECO_HOLD_SLACK_MARGIN || $electrical > 0}]
 }
 
 # Pins and places of each net, to find the nets that the repair touches
@@ -52,7 +53,40 @@ if {[misses]} {
   unset_case_analysis [get_ports scan_en]
   repair_design -slew_margin $SLEW_MARGIN -cap_margin $CAP_MARGIN
   set_case_analysis 0 [get_ports scan_en]
-  repair_timing -setup_margin $SETUP_SLACK_MARGIN -hold_margin $HOLD_SLACK_MARGIN
+  # Hold repair may spend setup slack down to the setup margin. Both margins
+  # keep in hand what the sign-off's extraction and timer take back.
+  repair_timing -setup_margin $ECO_SETUP_SLACK_MARGIN -hold_margin $ECO_HOLD_SLACK_MARGIN {*}$HOLD_REPAIR_OPTIONS
+
+  # Repair leaves ends whose last net also feeds a pin short of setup. Each
+  # such end gets a delay cell of its own, before its pin alone, while the
+  # setup through that pin allows.
+  set padded 0
+  set short  0
+  for {set round 0} {$round < $ECO_PAD_ROUNDS} {incr round} {
+    set ends {}
+    foreach path [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 \
+                    -slack_max $ECO_HOLD_SLACK_MARGIN] {
+      set pin [get_property $path endpoint]
+      if {[get_property $pin slack_max] > $ECO_SETUP_SLACK_MARGIN + $ECO_PAD_SETUP_COST} {
+        lappend ends $pin
+      } elseif {$round == 0} {
+        incr short
+      }
+    }
+    if {[llength $ends] == 0} {
+      break
+    }
+    foreach pin $ends {
+      set iterm [$block findITerm [get_full_name $pin]]
+      set box   [$iterm getBBox]
+      insert_buffer -buffer_cell $ECO_PAD_CELL -load_pins [list $pin] \
+        -location [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]] \
+        -buffer_name hold_pad_$padded -net_name hold_pad_net_$padded
+      incr padded
+    }
+    estimate_parasitics -global_routing
+  }
+  puts "eco: $padded delay cells before single hold ends, $short ends left for want of setup slack"
 
   # Only new and resized cells move
   set locked {}

@@ -133,6 +133,7 @@ set SCAN_FABRIC_CHAINS      1
 set SCAN_CHAIN_MAX          650
 set SCAN_ENABLE             scan_en
 set SCAN_SKIP_PATTERN       *stage1_q*
+set SCAN_SIBLING_ORDER      place
 set TIE_LO_CELL             TIELOx1_ASAP7_75t_R
 set PORT_BUFFER_CELL        BUFx2_ASAP7_75t_R
 
@@ -147,7 +148,13 @@ set SRAM_CLOCK_BUFFER       BUFx12f_ASAP7_75t_R
 set SRAM_CLOCK_DELAY        {45 20}
 set SRAM_CLOCK_REACH        80
 set SETUP_SLACK_MARGIN      0
+set ECO_SETUP_SLACK_MARGIN  15
+set ECO_HOLD_SLACK_MARGIN   15
+set ECO_PAD_CELL            BUFx2_ASAP7_75t_R
+set ECO_PAD_SETUP_COST      55
+set ECO_PAD_ROUNDS          4
 set HOLD_SLACK_MARGIN       10
+set HOLD_REPAIR_OPTIONS     {}
 set SLEW_MARGIN             10
 set CAP_MARGIN              10
 
@@ -159,6 +166,15 @@ set GLOBAL_ROUTE_ADJUSTMENT {M2 0.5 M3 0.3 M4 0.25 M5 0.25 M6 0.25 M7 0.25}
 set DETAILED_ROUTE_ITERS    64
 set FILL_CELLS              {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
 set EXTRACTION_RULES        $PLATFORM_DIR/rcx_patterns.rules
+
+# ----------------------------------------------------------------------------
+# Tool hooks
+# ----------------------------------------------------------------------------
+
+# Options that only the installed router takes are kept with its commands.
+if {[info exists ::env(LAYOUT_HOOKS)] && $::env(LAYOUT_HOOKS) ne ""} {
+  source $::env(LAYOUT_HOOKS)
+}
 
 # ----------------------------------------------------------------------------
 # Shared steps
@@ -225,7 +241,9 @@ proc write_stage {stage} {
   write_def $::LAYOUT_DIR/$stage.def
 }
 
-# The kit's values, for the layers that the seven-layer stack keeps
+# The kit's values, for the layers that the seven-layer stack keeps. The
+# technology LEF gives the cuts no resistance, so extraction takes each via's
+# from the same file (kilohms there, ohms in the database).
 proc set_layer_parasitics {} {
   set tech [[ord::get_db] getTech]
   set handle [open $::PLATFORM_DIR/setRC.tcl]
@@ -233,10 +251,14 @@ proc set_layer_parasitics {} {
     if {![regexp {^\s*set_(layer|wire)_rc} $line]} {
       continue
     }
+    set kind ""
     if {[regexp {\-(layer|via)\s+(\S+)} $line -> kind layer] && [$tech findLayer $layer] eq "NULL"} {
       continue
     }
     eval $line
+    if {$kind eq "via" && [regexp {\-resistance\s+(\S+)} $line -> kilohms]} {
+      [$tech findLayer $layer] setResistance [expr {$kilohms * 1000.0}]
+    }
   }
   close $handle
 }

@@ -7,7 +7,7 @@ set -u -o pipefail
 
 root=$(cd "$(dirname "${BASH_SOURCE[0]}")/../.." && pwd)
 netlist=${1:-$root/build/layout/7_finish.v}
-stitch_log=${2:-$root/build/layout/2_place.log}
+stitch_log=${2:-$root/build/layout/3_cts.log}
 python=${PYTHON:-python3}
 broken=$root/build/dft/broken/7_finish_broken.v
 

@@ -12,7 +12,7 @@ fail() {
 
 root=$(cd "$(dirname "${BASH_SOURCE[0]}")/../.." && pwd)
 netlist=${1:-}
-stitch_log=${2:-$root/build/layout/2_place.log}
+stitch_log=${2:-$root/build/layout/3_cts.log}
 python=${PYTHON:-python3}
 threads=${SCAN_THREADS:-3}
 platform_dir=${PLATFORM_DIR:-${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7}
