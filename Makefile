@@ -58,7 +58,7 @@ endef
         check-abstract-fail check-abstract-fail-steps \
         check-floorplan check-floorplan-fail early-placed \
         scan-sim scan-sim-fail check-vt check-vt-fail check-utilization \
-        check-utilization-fail xcheck xcheck-fail \
+        check-utilization-fail xcheck xcheck-fail check-hold-cells check-hold-cells-fail hold-paths \
         test ci ci-function ci-layout ci-gate ci-gate-fail equiv-final signoff ci-flow clean
 
 all: layout
@@ -115,7 +115,7 @@ early: synth
 
 # Scripts that only read the finished layout stay out of the stage stamps, so
 # that a change to them does not redo the layout.
-READ_ONLY_TCL = flow/check_abstract.tcl
+READ_ONLY_TCL = flow/check_abstract.tcl flow/hold_paths.tcl
 
 # $(call stage,NAME,PREVIOUS DATABASE OR NONE)
 define stage
@@ -306,6 +306,59 @@ check-utilization-fail: tech
 	  exit 1; \
 	fi; \
 	echo "check-utilization-fail: utilization_bad.def rejected as expected"
+
+# ----------------------------------------------------------------------------
+# Hold-repair cells
+# ----------------------------------------------------------------------------
+
+# Counts against the targets of at most 3,000 hold cells on strings into scan
+# inputs and 6,000 in all, with the sign-off's power table once it exists
+HOLD_DIR        = $(BUILD_DIR)/hold
+HOLD_POWER      = $(wildcard $(SIGNOFF_REPORTS)/power/instances.tsv)
+HOLD_CELLS      = $(PYTHON) scripts/hold_cells.py --lef-dir $(TECH_DIR) --limits signoff/$(DESIGN).limits.toml \
+                    $(if $(HOLD_POWER),--power $(HOLD_POWER))
+HOLD_LIMITS     = --max-si 3000 --max-total 6000
+
+check-hold-cells: finish
+	$(HOLD_CELLS) $(HOLD_LIMITS) $(LAYOUT_DIR)/7_finish.def
+
+# The count must reject a DEF with release 1.0's hold strings.
+check-hold-cells-fail: tech
+	mkdir -p $(BUILD_DIR)/cases
+	$(PYTHON) tests/cases/make_hold_def.py --out $(BUILD_DIR)/cases/hold_cells_bad.def
+	@status=0; \
+	$(PYTHON) scripts/hold_cells.py --lef-dir $(TECH_DIR) $(HOLD_LIMITS) $(BUILD_DIR)/cases/hold_cells_bad.def || status=$$?; \
+	if [ $$status -ne 1 ]; then \
+	  echo "check-hold-cells-fail: expected exit 1 on hold_cells_bad.def, got $$status"; \
+	  exit 1; \
+	fi; \
+	echo "check-hold-cells-fail: hold_cells_bad.def rejected as expected"
+
+# Worst hold path behind every string at the fast corner, in both modes, one
+# session a mode at HOLD_THREADS each. The sign-off's extraction is taken
+# where it exists.
+HOLD_SPEF      ?= $(or $(wildcard $(SIGNOFF_REPORTS)/parasitics/FF.spef),$(LAYOUT_DIR)/7_finish_fast.spef)
+HOLD_THREADS   ?= 2
+
+hold-paths: finish
+	mkdir -p $(HOLD_DIR)
+	$(HOLD_CELLS) --sinks $(HOLD_DIR)/sinks.tsv $(LAYOUT_DIR)/7_finish.def > $(HOLD_DIR)/counts.txt
+	rm -f $(HOLD_DIR)/paths_func.tsv $(HOLD_DIR)/paths_shift.tsv
+	@status=0; \
+	sessions=""; \
+	for mode in func shift; do \
+	  HOLD_SINKS=$(HOLD_DIR)/sinks.tsv HOLD_SDC=constraints/$(DESIGN)_$$mode.sdc HOLD_PATHS=$(HOLD_DIR)/paths_$$mode.tsv \
+	    HOLD_SPEF=$(HOLD_SPEF) HOLD_NETLIST=$(LAYOUT_DIR)/7_finish.v THREADS=$(HOLD_THREADS) \
+	    openroad -exit -no_init -no_splash -threads $(HOLD_THREADS) flow/hold_paths.tcl > $(HOLD_DIR)/paths_$$mode.log 2>&1 & \
+	  sessions="$$sessions $$!"; \
+	done; \
+	for session in $$sessions; do \
+	  wait $$session || status=1; \
+	done; \
+	grep -h "hold paths:\|worst slack" $(HOLD_DIR)/paths_func.log $(HOLD_DIR)/paths_shift.log || status=1; \
+	exit $$status
+	$(HOLD_CELLS) --paths-func $(HOLD_DIR)/paths_func.tsv --paths-shift $(HOLD_DIR)/paths_shift.tsv \
+	  $(LAYOUT_DIR)/7_finish.def | tee $(HOLD_DIR)/hold_cells.txt
 
 # Four-state runs of the bench around each reset: no control output unknown
 xcheck:
