@@ -314,9 +314,10 @@ check-utilization-fail: tech
 # ----------------------------------------------------------------------------
 
 # Counts against the targets of at most 3,000 hold cells on strings into scan
-# inputs and 6,000 in all, with the sign-off's power table once it exists
+# inputs and 6,000 in all; HOLD_POWER may name the power table of a sign-off
+# run on the same layout
 HOLD_DIR        = $(BUILD_DIR)/hold
-HOLD_POWER      = $(wildcard $(SIGNOFF_REPORTS)/power/instances.tsv)
+HOLD_POWER     ?=
 HOLD_CELLS      = $(PYTHON) scripts/hold_cells.py --lef-dir $(TECH_DIR) --limits signoff/$(DESIGN).limits.toml \
                     $(if $(HOLD_POWER),--power $(HOLD_POWER))
 HOLD_LIMITS     = --max-si 3000 --max-total 6000
@@ -372,8 +373,8 @@ xcheck-fail:
 	SIM="$(SIM)" SIM_THREAD_FLAGS="$(SIM_THREAD_FLAGS)" tests/xcheck/lose_reset.sh
 
 OWN_CHECKS = check-layers check-floorplan check-utilization check-vt scan-sim xcheck check-abstract \
-             check-layers-fail check-floorplan-fail check-utilization-fail check-vt-fail scan-sim-fail \
-             xcheck-fail check-supply-pins-fail check-abstract-fail
+             check-hold-cells check-layers-fail check-floorplan-fail check-utilization-fail check-vt-fail \
+             scan-sim-fail xcheck-fail check-supply-pins-fail check-abstract-fail check-hold-cells-fail
 
 # ----------------------------------------------------------------------------
 # Sign-off
@@ -418,7 +419,8 @@ ci:
 
 ci-layout:
 	$(MAKE) -j 1 check-layers-fail check-layers views check-supply-pins-fail check-abstract \
-	  check-abstract-fail ci-gate ci-gate-fail early-placed check-floorplan check-floorplan-fail equiv-final
+	  check-abstract-fail ci-gate ci-gate-fail early-placed check-floorplan check-floorplan-fail \
+	  check-hold-cells check-hold-cells-fail equiv-final
 
 signoff: views $(OWN_CHECKS)
 	signoff run $(SIGNOFF_TOML) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)/$(DESIGN)
