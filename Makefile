@@ -58,7 +58,7 @@ endef
         check-abstract-fail check-abstract-fail-steps \
         check-floorplan check-floorplan-fail early-placed \
         scan-sim scan-sim-fail check-vt check-vt-fail check-utilization \
-        check-utilization-fail xcheck xcheck-fail check-hold-cells check-hold-cells-fail hold-paths \
+        check-utilization-fail xcheck xcheck-fail check-hold-cells check-hold-cells-fail hold-paths sram-margins \
         test ci ci-function ci-layout ci-gate ci-gate-fail equiv-final signoff ci-flow clean
 
 all: layout
@@ -312,6 +312,10 @@ check-utilization-fail: tech
 # ----------------------------------------------------------------------------
 # Hold-repair cells
 # ----------------------------------------------------------------------------
+
+# Setup and hold at the SRAM inputs, and what a later SRAM clock would trade
+sram-margins: finish
+	$(PNR) scripts/sram_pin_margins.tcl 2>&1 | tee $(LAYOUT_DIR)/sram_margins.log | grep "^sram margins\|^  "
 
 # Counts against the targets of at most 3,000 hold cells on strings into scan
 # inputs and 6,000 in all; HOLD_POWER may name the power table of a sign-off
