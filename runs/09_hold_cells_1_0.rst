@@ -78,10 +78,11 @@ scan inputs and 6,000 in all, the check reports::
     hold_cells: 14438 hold cells ending at SI, over the limit of 3000
     hold_cells: 17453 hold cells in all, over the limit of 6000
 
-``make check-hold-cells`` is therefore not among the checks that
-``make signoff`` runs. ``make check-hold-cells-fail`` writes a DEF with the
-strings of the table above (``tests/cases/make_hold_def.py``) and sees the
-check reject it with exit 1.
+The check therefore fails on release 1.0. From run 10 on, with the chains
+reordered, it passes and is among the checks that ``make signoff`` runs.
+``make check-hold-cells-fail`` writes a DEF with the strings of the table
+above (``tests/cases/make_hold_def.py``) and sees the check reject it with
+exit 1.
 
 The freeze note ("Porthcawl-UOC: macro-op cache with late cracking", RTL
 freeze) puts most hold buffers at the SRAM inputs. They are at the scan
