@@ -50,6 +50,32 @@ proc scan_hops {net {first ""}} {
   return $found
 }
 
+# The chain's end on the port side: the port, or the farthest buffer of those
+# that serve the port alone. A link into that path may share gates with the
+# function, which must stay on the old flop.
+proc port_tail {bterm} {
+  set tail $bterm
+  set net  [$bterm getNet]
+  for {set depth 0} {$depth < 16} {incr depth} {
+    set driver [scan_driver $net]
+    if {$driver eq "" || ![regexp {^(BUF|HB)} [[[$driver getInst] getMaster] getName]]} {
+      break
+    }
+    set loads [llength [$net getBTerms]]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal]} {
+        incr loads
+      }
+    }
+    if {$loads != 1} {
+      break
+    }
+    set tail [[$driver getInst] findITerm A]
+    set net  [$tail getNet]
+  }
+  return $tail
+}
+
 proc clock_gate_of {net} {
   for {set depth 0} {$depth < 32 && $net ne "NULL"} {incr depth} {
     set driver [scan_driver $net]
@@ -101,7 +127,7 @@ for {set index 0} {$index < $chain_count} {incr index} {
       }
     }
     if {[llength $next] == 0 && [llength $ports] == 1} {
-      set tail [lindex $ports 0 2]
+      set tail [port_tail [lindex $ports 0 1]]
       break
     }
     if {[llength $next] != 1} {
