@@ -9,7 +9,7 @@ Macro-op cache: release 1.0
 1 Release
 =========
 
-Release 1.0 of ``macro_op_cache`` is commit 2fb55d3 (tag ``v1.0``). It is
+Release 1.0 of ``macro_op_cache`` is commit 2fb55d3. It is
 the flat block at ``LANES`` = 8 on ASAP7 with the seven-layer stack, at
 1.10 GHz, with 86,012 placed cells and 24 SRAM macros. Its RTL is that of
 the freeze at commit 940fa80, and its layout is that of runs 5 to 7 of
