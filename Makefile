@@ -56,6 +56,7 @@ endef
         floorplan place cts groute route eco finish views views-steps layout \
         check-supply-pins-fail check-abstract check-abstract-steps \
         check-abstract-fail check-abstract-fail-steps \
+        check-view-sdc check-view-sdc-steps check-view-sdc-fail check-view-sdc-fail-steps \
         check-floorplan check-floorplan-fail early-placed \
         scan-sim scan-sim-fail check-vt check-vt-fail check-utilization \
         check-utilization-fail xcheck xcheck-fail \
@@ -115,7 +116,7 @@ early: synth
 
 # Scripts that only read the finished layout stay out of the stage stamps, so
 # that a change to them does not redo the layout.
-READ_ONLY_TCL = flow/check_abstract.tcl
+READ_ONLY_TCL = flow/check_abstract.tcl flow/write_view_sdc.tcl flow/check_view_sdc.tcl
 
 # $(call stage,NAME,PREVIOUS DATABASE OR NONE)
 define stage
@@ -153,6 +154,9 @@ layout: finish
 VIEWS_DIR       = $(BUILD_DIR)/views
 ABSTRACT_DIR    = $(BUILD_DIR)/abstract
 VIEW_CORNERS    = slow fast
+VIEW_MODES      = func shift
+VIEW_SDC_DIR    = $(LAYOUT_DIR)/view_sdc
+STA             = sta -no_init -no_splash -exit
 PICTURE_STAGES  = 1_floorplan 2_place 7_finish
 VIEW_FILES      = $(DESIGN).gds $(DESIGN).lef $(DESIGN).v \
                   $(foreach corner,$(VIEW_CORNERS),$(DESIGN)_$(corner).lib $(DESIGN)_$(corner).spef) \
@@ -166,13 +170,14 @@ export VIEWS_DIR SIGNOFF_REPORTS
 VIEW_THREADS ?= $(THREADS)
 
 views: finish
-check-abstract check-abstract-fail: views
-views check-abstract check-abstract-fail:
+check-abstract check-abstract-fail check-view-sdc check-view-sdc-fail: views
+views check-abstract check-abstract-fail check-view-sdc check-view-sdc-fail:
 	$(MAKE) --no-print-directory THREADS=$(VIEW_THREADS) $@-steps
 
 # The Liberty views and the LEF come from the finished database, one session a
 # corner. The GDS, netlist and parasitics are those that 7_finish wrote, with
-# the GDS merged against the seven-layer technology.
+# the GDS merged against the seven-layer technology. Each SDC is the project's,
+# with the reference pins that it finds on the routed netlist written out.
 views-steps:
 	rm -rf $(VIEWS_DIR)
 	mkdir -p $(VIEWS_DIR)
@@ -184,7 +189,12 @@ views-steps:
 	done
 	cp $(LAYOUT_DIR)/$(DESIGN).lef $(LAYOUT_DIR)/$(DESIGN).gds $(VIEWS_DIR)/
 	cp $(LAYOUT_DIR)/7_finish.v $(VIEWS_DIR)/$(DESIGN).v
-	cp $(SDC_FUNC) $(SDC_SHIFT) $(VIEWS_DIR)/
+	for mode in $(VIEW_MODES); do \
+	  VIEW_SDC_IN=constraints/$(DESIGN)_$$mode.sdc VIEW_SDC_OUT=$(VIEWS_DIR)/$(DESIGN)_$$mode.sdc \
+	    $(STA) flow/write_view_sdc.tcl > $(LAYOUT_DIR)/views_$$mode.log 2>&1 \
+	    || { tail -n 5 $(LAYOUT_DIR)/views_$$mode.log; exit 1; }; \
+	  grep "^view sdc:" $(LAYOUT_DIR)/views_$$mode.log; \
+	done
 	$(PYTHON) flow/check_layers.py --platform $(PLATFORM_DIR) \
 	  $(LAYOUT_DIR)/7_finish.def $(VIEWS_DIR)/$(DESIGN).gds $(VIEWS_DIR)/$(DESIGN).lef
 	$(PYTHON) flow/check_supply_pins.py $(VIEWS_DIR)/$(DESIGN).lef --macro $(DESIGN) --layer M7
@@ -203,6 +213,38 @@ check-supply-pins-fail:
 	  exit 1; \
 	fi; \
 	echo "check-supply-pins-fail: supply_off_straps.lef rejected as expected"
+
+# Each view SDC in an OpenSTA session that refuses every source, so that
+# the helper of the sign-off command is out of reach.
+VIEW_SDC_CHECK = $(STA) flow/check_view_sdc.tcl
+
+check-view-sdc-steps:
+	mkdir -p $(VIEW_SDC_DIR)
+	@status=0; \
+	for mode in $(VIEW_MODES); do \
+	  CHECK_SDC=$(VIEWS_DIR)/$(DESIGN)_$$mode.sdc CHECK_DIR=$(VIEW_SDC_DIR) \
+	    $(VIEW_SDC_CHECK) > $(VIEW_SDC_DIR)/$$mode.log 2>&1 || status=1; \
+	  grep "^check view sdc:" $(VIEW_SDC_DIR)/$$mode.log || status=1; \
+	  grep -q "^check view sdc: pass" $(VIEW_SDC_DIR)/$$mode.log || status=1; \
+	done; \
+	exit $$status
+
+# The check must reject the project SDC, which sources the helper, and a view
+# SDC whose fabric ports lost their reference pin.
+check-view-sdc-fail-steps:
+	mkdir -p $(VIEW_SDC_DIR)/cases
+	sed 's/^set fabric .*/set fabric {-clock ahb_clk}/' $(VIEWS_DIR)/$(DESIGN)_func.sdc > $(VIEW_SDC_DIR)/cases/fabric_unreferenced.sdc
+	@for case in $(SDC_FUNC) $(VIEW_SDC_DIR)/cases/fabric_unreferenced.sdc; do \
+	  log=$(VIEW_SDC_DIR)/cases/$$(basename $$case .sdc).log; \
+	  status=0; \
+	  CHECK_SDC=$$case CHECK_DIR=$(VIEW_SDC_DIR)/cases $(VIEW_SDC_CHECK) > $$log 2>&1 || status=$$?; \
+	  grep -m 3 "^check view sdc: FAIL" $$log || true; \
+	  if [ $$status -ne 1 ] || ! grep -q "^check view sdc: FAIL" $$log; then \
+	    echo "check-view-sdc-fail: expected exit 1 and a FAIL line on $$case, got exit $$status"; \
+	    exit 1; \
+	  fi; \
+	  echo "check-view-sdc-fail: $$case rejected as expected"; \
+	done
 
 # ----------------------------------------------------------------------------
 # Timing abstract against the flat block
@@ -317,8 +359,8 @@ xcheck-fail:
 	SIM="$(SIM)" SIM_THREAD_FLAGS="$(SIM_THREAD_FLAGS)" tests/xcheck/lose_reset.sh
 
 OWN_CHECKS = check-layers check-floorplan check-utilization check-vt scan-sim xcheck check-abstract \
-             check-layers-fail check-floorplan-fail check-utilization-fail check-vt-fail scan-sim-fail \
-             xcheck-fail check-supply-pins-fail check-abstract-fail
+             check-view-sdc check-layers-fail check-floorplan-fail check-utilization-fail check-vt-fail \
+             scan-sim-fail xcheck-fail check-supply-pins-fail check-abstract-fail check-view-sdc-fail
 
 # ----------------------------------------------------------------------------
 # Sign-off
@@ -363,7 +405,8 @@ ci:
 
 ci-layout:
 	$(MAKE) -j 1 check-layers-fail check-layers views check-supply-pins-fail check-abstract \
-	  check-abstract-fail ci-gate ci-gate-fail early-placed check-floorplan check-floorplan-fail equiv-final
+	  check-abstract-fail check-view-sdc check-view-sdc-fail ci-gate ci-gate-fail early-placed \
+	  check-floorplan check-floorplan-fail equiv-final
 
 signoff: views $(OWN_CHECKS)
 	signoff run $(SIGNOFF_TOML) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)/$(DESIGN)
