@@ -525,14 +525,33 @@ holds the files below.
      - SS and FF
    * - SDC
      - ``macro_op_cache_func.sdc``, ``macro_op_cache_shift.sdc``
-     - The block's own constraints. They read the sign-off command's helper
-       for the mean clock arrival.
+     - The block's own constraints, with the reference pin of each clock
+       written out in place of the sign-off command's helper.
      - ``func`` and ``shift``
    * - Manifest
      - ``manifest.txt``
      - Size and SHA-256 of each file above, and the commit that built them,
        marked ``-dirty`` when the work tree had changes.
      -
+
+Each SDC names the register that its port delays count from, the one
+nearest the mean clock arrival at SS and FF on the routed netlist in
+OpenSTA. In ``shift`` mode OpenSTA passes only the falling edge of ``clk``
+through a clock gate that ``scan_en`` holds open, so the ``clk`` reference
+of that mode is an ungated register. The pins are as follows.
+
+=======  ========  ================================================================================
+Mode     Clock     Reference pin
+=======  ========  ================================================================================
+func     core_clk  ``u_uop_dispatch.u_queue.g_bank[5].u_bank.g_entry[0].u_entry.uop[104]$_DFF_P_/CLK``
+shift    core_clk  ``u_uop_dispatch.u_queue.next_rotate[1]$_SDFF_PP0_/CLK``
+both     ahb_clk   ``u_ahb_regs.debug_data_q[6]$_SDFFE_PP0P_/CLK``
+=======  ========  ================================================================================
+
+``make check-view-sdc`` reads both SDCs in an OpenSTA session in which
+every ``source`` command fails, so that the helper is out of reach, and
+finds the input or output delay of every port but ``clk``, ``hclk`` and
+``rst_n`` counted from these pins.
 
 The SRAM macros have typical timing views only, so arcs through them are
 estimates at every corner.
