@@ -384,9 +384,9 @@ check-hold-cells-fail: tech
 	echo "check-hold-cells-fail: hold_cells_bad.def rejected as expected"
 
 # Worst hold path behind every string at the fast corner, in both modes, one
-# session a mode at HOLD_THREADS each. The sign-off's extraction is taken
-# where it exists.
-HOLD_SPEF      ?= $(or $(wildcard $(SIGNOFF_REPORTS)/parasitics/FF.spef),$(LAYOUT_DIR)/7_finish_fast.spef)
+# session a mode at HOLD_THREADS each. HOLD_SPEF may name the sign-off's
+# extraction of the same layout in place of the flow's.
+HOLD_SPEF      ?= $(LAYOUT_DIR)/7_finish_fast.spef
 HOLD_THREADS   ?= 2
 
 hold-paths: finish
@@ -398,7 +398,7 @@ hold-paths: finish
 	for mode in func shift; do \
 	  HOLD_SINKS=$(HOLD_DIR)/sinks.tsv HOLD_SDC=constraints/$(DESIGN)_$$mode.sdc HOLD_PATHS=$(HOLD_DIR)/paths_$$mode.tsv \
 	    HOLD_SPEF=$(HOLD_SPEF) HOLD_NETLIST=$(LAYOUT_DIR)/7_finish.v THREADS=$(HOLD_THREADS) \
-	    openroad -exit -no_init -no_splash -threads $(HOLD_THREADS) flow/hold_paths.tcl > $(HOLD_DIR)/paths_$$mode.log 2>&1 & \
+	    $(PNR) flow/hold_paths.tcl > $(HOLD_DIR)/paths_$$mode.log 2>&1 & \
 	  sessions="$$sessions $$!"; \
 	done; \
 	for session in $$sessions; do \
