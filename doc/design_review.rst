@@ -238,3 +238,51 @@ named. The findings are as follows.
      - The record of run 6 gives the three worst setup paths of each mode
        at SS, the three worst hold paths at FF, and both risks by name.
      - Run 6 record, section 3
+
+4 Review of release 1.0
+=======================
+
+The review of release 1.0 raised B1 to B4, on the records and the hand-off
+views. Each has a fix, and the run that shows it is named. The findings
+are as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 38 22
+
+   * - ID
+     - Finding
+     - Fix
+     - Run
+   * - B1
+     - The README put about 18,000 hold buffers at the SRAM inputs.
+     - Counted by first sink: 17,453 hold-repair cells in 1.0, 14,438 on
+       links between scan flops and 366 at SRAM pins. With the chains
+       reordered along the clock tree there are 3,566, of which 950 are
+       on scan links and 654 at SRAM pins. The README, the specification's
+       estimates and the integration notes give these counts.
+     - Runs 9 and 10
+   * - B2
+     - Run 6 proposed a later SRAM clock to gain setup on the fetch
+       address, and said that hold repair would then drop the buffers on
+       those wires; a later capture clock makes hold at the same pins
+       harder.
+     - The trade is stated from the fast-corner hold and slow-corner setup
+       at every SRAM input (``make sram-margins``): 10 to 20 ps later puts
+       52 to 299 more pins under the hold margin, so the buffers would
+       grow, and beyond 30 ps the setup gain is lost. The clock was not
+       moved.
+     - Run 10, section 6
+   * - B3
+     - The hand-off SDCs sourced the sign-off command's helper for the mean
+       clock arrival, which an integrator without that command cannot read.
+     - ``make views`` writes each SDC with its reference register pin
+       named literally, and ``make check-view-sdc`` reads them in an
+       OpenSTA session that refuses every ``source``; its failing case is
+       the project's own SDC.
+     - Run 11, ``check-view-sdc`` and ``check-view-sdc-fail``
+   * - B4
+     - The README and the release 1.0 note named a tag that the repository
+       does not hold.
+     - Each release is named by its commit alone.
+     - Release 1.1 note

@@ -78,9 +78,10 @@ reads in one cycle and keeps its output while its chip enable is low.
 from 4 to 8. The rename side stays eight micro-ops wide for every value.
 With fewer than eight lanes a window of ``count`` macro-ops takes
 ceil(``count`` / ``LANES``) crack passes, and the stage-5 register is held
-meanwhile. The block is built with 8 lanes. The instance count of about
-85,000 is an estimate, and ``LANES`` is confirmed against the first
-synthesis.
+meanwhile. The block is built with 8 lanes, the largest accepted value.
+The instance count was planned at about 85,000. The built block has 55,343
+synthesized cells and 71,795 placed cells with 24 macros (section 14.4),
+so the plan is corrected to about 72,000 instances.
 
 2 Pipeline
 ==========
@@ -1096,7 +1097,10 @@ The following figures are estimates until the run that replaces them.
 =============================  ===============  ==============================
 Figure                         Estimate         Replaced by
 =============================  ===============  ==============================
-Instances                      85,000           First synthesis
+Instances                      85,000           71,795 placed cells and 24
+                                                macros ("Run 10: scan
+                                                chains by clock tree and the
+                                                hold-repair cells")
 Cell area with scan            14,000 um2       First synthesis
 Outline                        195 x 253 um     First synthesis, frozen at
                                                 RTL freeze

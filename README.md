@@ -166,7 +166,13 @@ a report, a review or a failing test. At the freeze:
 | Placed cells | 85,990, with 5,630 taps and 24 macros | run 3 |
 | `LANES` | 8, the largest accepted value and the nearest to the estimate | synthesis |
 
-`LANES` = 8 gives 55,343 synthesized cells, which placement, the clock
-tree, hold repair (about 18,000 buffers, mostly at the SRAM inputs) and
-scan take to about 86,000 placed cells; fewer lanes would move further
-from the estimate of about 85,000 instances.
+`LANES` = 8 gives 55,343 synthesized cells, the largest accepted value and
+the nearest to the estimate of about 85,000 instances. In release 1.0,
+placement, the clock tree, scan and hold repair took them to 86,012 placed
+cells, of which 17,453 were hold-repair cells, 14,438 of them on links
+between scan flops and 366 at SRAM pins ("Run 9: hold-repair cells of
+release 1.0"). With the chains reordered along the clock tree, hold repair
+adds 3,566 cells (950 on scan links, 654 at SRAM pins), and the block has
+71,795 placed cells ("Run 10: scan chains by clock tree and the
+hold-repair cells"), well under the estimate. The design is neither padded
+nor cut to meet it.
