@@ -76,6 +76,8 @@ F      As k                                    As k, ECO 15/15 ps,    3,724   70
                                                delay cells                                             (func)
 p      As F, tree skew limit 15 ps             As F                   3,724   70.3     as F            not run
 G      As F, scan_out end fixed (section 4)    As F                   3,566   70.3     +18.9 / +15.0   section 3
+q      As G, 11 single-fanout buffers before   As F                   3,339   not      +15.7 / +14.7   not run
+       clock gates taken out                                                  measured
 =====  ======================================  =====================  ======  =======  ==============  ==============
 
 The reorder alone (a) cut the cells by two thirds, and the clock-tree order
@@ -92,8 +94,10 @@ the tree builder already reported 15.9 ps of skew at the slow corner.
 ========
 
 Trial G is the layout of this job, built by ``make layout`` at commit
-598dcc8. Its figures against release 1.0 are as follows; the sign-off's
-come from run 11, ``make signoff`` on a clean checkout of the same commit.
+598dcc8. Run 11, ``make signoff`` on a clean checkout of the same commit,
+built the same routed DEF to the byte. The sign-off figures below come from
+``signoff run ... --only slack,power`` on trial G, and run 11 repeated
+them. Against release 1.0 they are as follows.
 
 ===================================  =============  =============
 Figure                               Release 1.0    Run 10 (G)
@@ -108,6 +112,12 @@ Leaf-net crossings in the chains     11,255         1,360
 Scan link wire (mm)                  37.4           70.3
 Gcell edges over adjusted capacity   1,150          1,727 (none full)
 Flow setup / hold after the ECO      +5.2 / +10.4   +18.9 / +15.0
+Placed cells (sign-off rule)         86,012         71,795
+Sign-off setup at SS (func)          +13.7 ps       +20.9 ps
+Sign-off hold at FF (func / shift)   +11.1 ps       +10.6 / +10.6 ps
+Power, TT with the workload          129.92 mW      129.68 mW
+  of it, hold cells                  0.911 mW       0.299 mW
+  of it, registers                   9.74 mW        9.98 mW
 ===================================  =============  =============
 
 The counts come from ``make check-hold-cells``, which now passes (at most
@@ -125,7 +135,11 @@ and the scan shift simulation::
 
 The scan links are about twice as long as the placement order made them,
 since leaf clusters interleave, and the global route counts half again as
-many edges over their adjusted capacity, none of them full.
+many edges over their adjusted capacity, none of them full. The longer
+links load the flops' outputs, so the registers take 0.24 mW more, which
+the hold cells' 0.61 mW less outweighs. The setup path that binds moved
+from the fetch address into the tag macros (+22.5 ps now) to
+``flush_thread`` into the lookup's skid valid register (+20.9 ps).
 
 4 A fault found on the way
 ==========================
@@ -169,10 +183,14 @@ The largest groups and their causes are these.
 * ``passthrough.stage_b_data`` (303 D strings) and the crack lane registers
   (about 310): register-to-register paths as short as one inverter (about
   42 ps at the fast corner) between the branches of two clock gates, which
-  differ by 10 to 30 ps at the fast corner after pessimism removal. These have their
-  cause in the tree. The tree meets its own skew limit, and a limit of
-  15 ps (trial p) changed nothing, so they stay open; balancing the
-  pass-through gates' branches by hand is the next step.
+  differ by 10 to 30 ps at the fast corner after pessimism removal. These
+  have their cause in the tree, which meets its own skew limit. Two
+  attempts at the tree were made. A limit of 15 ps (trial p) changed
+  nothing. In the pass-through, the second stage's clock gate hangs one
+  buffer deeper than the first stage's, on a buffer that drives it alone;
+  taking out the 11 such buffers before clock gates (trial q) saved 227
+  cells, and cost 3 ps of the flow's setup. Trial q came after run 11 had
+  started and is not in release 1.1, so these cells stay, listed as open.
 
 Of the 3,566 cells, 2,345 would leave the slack at 0 ps or more without
 them; 1,312 of those would leave under 10 ps, and 847 under 15 ps, which is
