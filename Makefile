@@ -189,12 +189,23 @@ views-steps:
 	done
 	cp $(LAYOUT_DIR)/$(DESIGN).lef $(LAYOUT_DIR)/$(DESIGN).gds $(VIEWS_DIR)/
 	cp $(LAYOUT_DIR)/7_finish.v $(VIEWS_DIR)/$(DESIGN).v
+	@status=0; \
+	sessions=""; \
 	for mode in $(VIEW_MODES); do \
 	  VIEW_SDC_IN=constraints/$(DESIGN)_$$mode.sdc VIEW_SDC_OUT=$(VIEWS_DIR)/$(DESIGN)_$$mode.sdc \
-	    $(STA) flow/write_view_sdc.tcl > $(LAYOUT_DIR)/views_$$mode.log 2>&1 \
-	    || { tail -n 5 $(LAYOUT_DIR)/views_$$mode.log; exit 1; }; \
-	  grep "^view sdc:" $(LAYOUT_DIR)/views_$$mode.log; \
-	done
+	    $(STA) flow/write_view_sdc.tcl > $(LAYOUT_DIR)/views_$$mode.log 2>&1 & \
+	  sessions="$$sessions $$mode:$$!"; \
+	done; \
+	for session in $$sessions; do \
+	  mode=$${session%%:*}; \
+	  if wait $${session#*:}; then \
+	    grep "^view sdc:" $(LAYOUT_DIR)/views_$$mode.log; \
+	  else \
+	    tail -n 5 $(LAYOUT_DIR)/views_$$mode.log; \
+	    status=1; \
+	  fi; \
+	done; \
+	exit $$status
 	$(PYTHON) flow/check_layers.py --platform $(PLATFORM_DIR) \
 	  $(LAYOUT_DIR)/7_finish.def $(VIEWS_DIR)/$(DESIGN).gds $(VIEWS_DIR)/$(DESIGN).lef
 	$(PYTHON) flow/check_supply_pins.py $(VIEWS_DIR)/$(DESIGN).lef --macro $(DESIGN) --layer M7
@@ -221,9 +232,16 @@ VIEW_SDC_CHECK = $(STA) flow/check_view_sdc.tcl
 check-view-sdc-steps:
 	mkdir -p $(VIEW_SDC_DIR)
 	@status=0; \
+	sessions=""; \
 	for mode in $(VIEW_MODES); do \
 	  CHECK_SDC=$(VIEWS_DIR)/$(DESIGN)_$$mode.sdc CHECK_DIR=$(VIEW_SDC_DIR) \
-	    $(VIEW_SDC_CHECK) > $(VIEW_SDC_DIR)/$$mode.log 2>&1 || status=1; \
+	    $(VIEW_SDC_CHECK) > $(VIEW_SDC_DIR)/$$mode.log 2>&1 & \
+	  sessions="$$sessions $$!"; \
+	done; \
+	for session in $$sessions; do \
+	  wait $$session || status=1; \
+	done; \
+	for mode in $(VIEW_MODES); do \
 	  grep "^check view sdc:" $(VIEW_SDC_DIR)/$$mode.log || status=1; \
 	  grep -q "^check view sdc: pass" $(VIEW_SDC_DIR)/$$mode.log || status=1; \
 	done; \
