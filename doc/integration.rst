@@ -15,12 +15,16 @@ processor. The function of each port is given in "Macro-op cache: interface
 specification", and the design behind it in "Macro-op cache: design
 specification".
 
-The measured figures in these notes come from run 6, the sign-off run on
-the layout that the flow builds at commit 04865d8. The flow has built the
-same layout since commit f00c150, whose record is run 5 in "Macro-op cache:
-layout runs", and run 7 (commit 40d3e87, SIGNOFF PASS) gave the same
-sign-off figures. Figures that rest on the SRAM models are estimates (section
-9), and figures that run 6 does not give are marked as not yet measured.
+These notes describe release 1.1 (commit 598dcc8). Its measured figures
+come from run 11, ``make signoff`` on a clean checkout of that commit, where
+the release changed them: the clock arrivals (section 3), the scan chains
+(section 5), the power and drop (section 6) and the open items (section
+10). The outline, pins, port budgets, grid and placement are those of
+release 1.0, whose floorplan and placed DEFs run 11 rebuilt byte for byte,
+and their figures come from run 6, the sign-off run on release 1.0's
+layout ("Macro-op cache: layout runs"). Figures that rest on the SRAM
+models are estimates (section 9), and figures that no run gives are marked
+as not yet measured.
 
 1.1 Outline
 -----------
@@ -243,31 +247,33 @@ tree. The ``hclk`` tree is a small one in the south-east.
 -------------------
 
 The core balances its tree against the block's insertion delay. The
-arrivals below are run 6's, in the functional mode with extracted
-parasitics. Each is midway between the early and the late arrival with the
-5% derates, and all are the sign-off's own.
+arrivals below are run 11's, in the functional mode with extracted
+parasitics, with run 6's (release 1.0) for comparison. Each is midway
+between the early and the late arrival with the 5% derates, and all are the
+sign-off's own.
 
-=========  =================  ======  ========  ========  ========
-Clock      Sinks              Corner  Mean      Least     Most
-=========  =================  ======  ========  ========  ========
-core_clk   16,237 registers   SS      396.3 ps  384.9 ps  428.4 ps
-core_clk   16,237 registers   FF      217.5 ps  209.4 ps  236.3 ps
-ahb_clk    96 registers       SS      122.0 ps  121.5 ps  122.5 ps
-ahb_clk    96 registers       FF      64.0 ps   63.6 ps   64.9 ps
-=========  =================  ======  ========  ========  ========
+=========  =================  ======  ========  ========  ========  ===========
+Clock      Sinks              Corner  Mean      Least     Most      Mean, run 6
+=========  =================  ======  ========  ========  ========  ===========
+core_clk   16,237 registers   SS      400.7 ps  389.8 ps  430.2 ps  396.3 ps
+core_clk   16,237 registers   FF      219.8 ps  211.4 ps  242.4 ps  217.5 ps
+ahb_clk    96 registers       SS      120.0 ps  119.5 ps  120.5 ps  122.0 ps
+ahb_clk    96 registers       FF      63.1 ps   62.6 ps   63.9 ps   64.0 ps
+=========  =================  ======  ========  ========  ========  ===========
 
-The SRAM macros hang on the same tree but are not among these sinks. On
-the worst setup path of run 6 the tag macro of way 1 is clocked 82 ps
-before the reference register at SS. Their arrivals rest on the SRAMs'
-clock pin models and are estimates (section 9).
+The tree is built as in release 1.0, and the mean of ``core_clk`` arrives
+4.4 ps later at SS and 2.3 ps later at FF; the cause was not traced. The
+SRAM macros hang on the same tree but are not among these
+sinks. Their arrivals rest on the SRAMs' clock pin models and are
+estimates (section 9).
 
 The port budgets of section 2 count from a reference register at the mean
 (``at_mean_arrival`` in the SDC), which the sign-off picks at each corner.
 So that they hold in the core, the core's clock must reach ``clk`` earlier
 than the core's registers at the block's ports by the register mean of the
-table, 396 ps at SS and 218 ps at FF, and ``hclk`` earlier by 122 ps and 64
+table, 401 ps at SS and 220 ps at FF, and ``hclk`` earlier by 120 ps and 63
 ps. The Liberty views carry the same insertion delay in their arcs (section
-7.1).
+7.1), and the hand-off SDCs name the reference register (section 7).
 
 3.2 Skew and slew
 -----------------
@@ -366,7 +372,13 @@ release of ``ahb_hresetn``.
 
 The block has full scan in 29 chains that do not mix clocks. Every flop is a
 scan flop except the first stage of each of the four synchronizers. The
-chains of run 6 are as follows.
+chains are stitched in placement and reordered after the clock tree, so
+that neighbours in a chain share a leaf clock net wherever they can
+("Run 10: scan chains by clock tree and the hold-repair cells"). Each
+chain's ports stay on the south edge, but its flops now lie where its part
+of the clock tree lies, so the wires from ``scan_in`` and to ``scan_out``
+are up to about 350 um long and are buffered. The chains of run 11 are as
+follows.
 
 =======================================  =======  ==========================
 Ports                                    Clock    Chains
@@ -378,8 +390,8 @@ Ports                                    Clock    Chains
 =======================================  =======  ==========================
 
 The chains are stitched through the flops' inverting outputs. A chain of an
-odd length, chains 0, 4, 8, 16 and 20, therefore returns its pattern
-inverted at ``scan_out``. The shift simulation of run 6's routed netlist
+odd length, chains 4, 8, 10, 15 and 21, therefore returns its pattern
+inverted at ``scan_out``. The shift simulation of run 11's routed netlist
 passed on all 29 chains with 588-bit patterns in 1,168 shift cycles.
 
 In shift mode ``scan_en`` is 1 and the tester drives ``clk`` and ``hclk`` at
@@ -463,17 +475,22 @@ The drop is computed with the power below, at the typical corner with the
 activity of the testbench's workload run. That run has no cell delays, so
 glitch power is left out.
 
-=====================================================  ==========
-Power                                                  Run 6
-=====================================================  ==========
-Clock network                                          8.1 mW
-Registers                                              9.7 mW
-Other standard cells                                   14.7 mW
-SRAM macros, from their Liberty views                  75.0 mW
-SRAM macros, assumed (2.0 mW a data macro, 0.4 mW a    22.4 mW
+=====================================================  ==========  ==========
+Power                                                  Run 6       Run 11
+=====================================================  ==========  ==========
+Clock network                                          8.1 mW      8.2 mW
+Registers                                              9.7 mW      10.0 mW
+Other standard cells                                   14.7 mW     14.2 mW
+SRAM macros, from their Liberty views                  75.0 mW     74.9 mW
+SRAM macros, assumed (2.0 mW a data macro, 0.4 mW a    22.4 mW     22.4 mW
 tag or metadata macro)
-Total                                                  129.9 mW
-=====================================================  ==========
+Total                                                  129.9 mW    129.7 mW
+=====================================================  ==========  ==========
+
+Run 11 is release 1.1, whose scan chains follow the clock tree and whose
+hold repair added 3,566 cells in place of 17,453. The hold cells take
+0.30 mW of the other standard cells (0.91 mW in run 6), and the longer
+scan links add 0.24 mW to the registers.
 
 The worst drop of each net lies at the SRAM macros of the north strip, and
 three quarters of the power is macro power. The drop is therefore an

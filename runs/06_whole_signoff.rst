@@ -117,7 +117,10 @@ the fast corner puts three hold buffers (about 100 ps at SS) on the same
 address wires. The next step to gain margin is to delay the macro clock
 branch towards the mean arrival, which moves slack from the macros' read
 path (stage 3, 604 ps budget) to the address path, and lets hold repair
-drop most of those buffers.
+drop most of those buffers. That last part does not hold: a later clock at
+the SRAM pins also takes hold slack there, and "Run 10: scan chains by
+clock tree and the hold-repair cells", section 6, gives the trade, under
+which the buffers at the SRAM pins would grow.
 
 The shift mode's three worst paths are the bounded crossings from the
 fabric to the core domain (``set_max_delay 0.909 -ignore_clock_latency``).

@@ -31,6 +31,10 @@ Run   Commit    Stage    WNS (ps)   TNS (ps)   Hold (ps)   Overflow   DRC   Area
 6     04865d8   finish   +5.2       0          +10.4       0          0     13,340       06_whole_signoff.rst
 7     40d3e87   finish   +5.2       0          +10.4       0          0     13,340       07_recorded_signoff.rst
 8     2fb55d3   finish   +5.2       0          +10.4       0          0     13,340       Release 1.0 note
+9     2fb55d3   finish   +5.2       0          +10.4       0          0     13,340       09_hold_cells_1_0.rst
+10    598dcc8   finish   +18.9      0          +15.0       0          0     12,451       10_scan_reorder.rst
+11    598dcc8   finish   +18.9      0          +15.0       0          0     12,451       11_release_1_1.rst
+12    598dcc8   finish   +18.9      0          +15.0       0          0     12,451       Release 1.1 note
 ====  ========  =======  =========  =========  ==========  =========  ====  ===========  ============================
 
 Run 1 ran the flow scripts by hand on the netlist of commit 91cba89, before
@@ -44,3 +48,13 @@ record check. Run 7, from a clean checkout, ended in SIGNOFF PASS and wrote
 ``signoff run --release`` on a clean checkout of commit 2fb55d3, both ending
 in SIGNOFF PASS with the record check passed ("Macro-op cache: release
 1.0").
+
+Run 9 counted the hold-repair cells of release 1.0's routed database and
+changed nothing. Run 10 is the layout whose scan chains are reordered along
+the clock tree after clock tree synthesis, with the trials that led to it.
+Its area follows the rule of the earlier rows, which counts the taps, so it
+reads 12,451 um2 where the sign-off's cell area is 12,287 um2. Run 11 is ``make signoff SIGNOFF_FLAGS=--record`` on a clean
+checkout of commit 598dcc8, which rebuilt run 10's layout exactly and
+wrote the present ``runs/signoff.csv``. Run 12 is release 1.1:
+``signoff run --release`` on the build that run 11 left ("Macro-op cache:
+release 1.1").
