@@ -555,14 +555,15 @@ Each SDC names the register that its port delays count from, the one
 nearest the mean clock arrival at SS and FF on the routed netlist in
 OpenSTA. In ``shift`` mode OpenSTA passes only the falling edge of ``clk``
 through a clock gate that ``scan_en`` holds open, so the ``clk`` reference
-of that mode is an ungated register. The pins are as follows.
+of that mode is an ungated register. The pins of release 1.1 (run 11) are
+as follows.
 
 =======  ========  ================================================================================
 Mode     Clock     Reference pin
 =======  ========  ================================================================================
-func     core_clk  ``u_uop_dispatch.u_queue.g_bank[5].u_bank.g_entry[0].u_entry.uop[104]$_DFF_P_/CLK``
-shift    core_clk  ``u_uop_dispatch.u_queue.next_rotate[1]$_SDFF_PP0_/CLK``
-both     ahb_clk   ``u_ahb_regs.debug_data_q[6]$_SDFFE_PP0P_/CLK``
+func     core_clk  ``u_window_lookup.masks_table.gen_set[58].gen_way[6].mask_q[6]$_SDFF_PP0_/CLK``
+shift    core_clk  ``u_uop_dispatch.u_queue.read_rows[2]$_SDFF_PP0_/CLK``
+both     ahb_clk   ``u_xing_fabric.u_acknowledge_sync.stage1_q$_DFF_P_/CLK``
 =======  ========  ================================================================================
 
 ``make check-view-sdc`` reads both SDCs in an OpenSTA session in which
@@ -607,7 +608,8 @@ to within 2 ps, or the check fails.
      - 1.3 to 2.1 ps
 
 After these parts no group differed by more than 1.3 ps at either corner
-in the build of run 7.
+in the build of run 7, and the check passed again, within 2 ps, on release
+1.1 in run 11; the sizes in the table are run 7's.
 The check has no generated clock to account for, since the block has none.
 
 A top that times the block through its Liberty view must therefore count
