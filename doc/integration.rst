@@ -278,21 +278,22 @@ ps. The Liberty views carry the same insertion delay in their arcs (section
 3.2 Skew and slew
 -----------------
 
-The register arrivals of ``clk`` spread over 43.5 ps at SS and 26.9 ps at
+The register arrivals of ``clk`` spread over 40.4 ps at SS and 31.0 ps at
 FF. The port budgets need only the registers on port paths to stay close
-to the mean, and the sign-off's clock check gives these figures of run 6.
+to the mean, and the sign-off's clock check gives these figures of run 11
+(run 6's in parentheses).
 
-==========================  ==========  ==========  ==========  ==========
-Figure                      SS          TT          FF          Limit
-==========================  ==========  ==========  ==========  ==========
-``clk`` port registers,     24.5 ps     14.2 ps     12.1 ps     45.5 ps
+==========================  ==============  ==============  ==============  ==========
+Figure                      SS              TT              FF              Limit
+==========================  ==============  ==============  ==============  ==========
+``clk`` port registers,     29.5 (24.5) ps  18.4 (14.2) ps  14.5 (12.1) ps  45.5 ps
 most from the mean
-``hclk`` port registers,    0.5 ps      0.6 ps      0.9 ps      125 ps
+``hclk`` port registers,    0.5 (0.5) ps    0.6 (0.6) ps    0.8 (0.9) ps    125 ps
 most from the mean
-Clock-pin slew, largest                 31.0 ps                 60 ps
-==========================  ==========  ==========  ==========  ==========
+Clock-pin slew, largest                     30.7 (31.0) ps                  60 ps
+==========================  ==============  ==============  ==============  ==========
 
-The ``clk`` figure covers 3,044 port registers and the ``hclk`` figure 75.
+The ``clk`` figure covers 3,051 port registers and the ``hclk`` figure 75.
 Their limits are 5% of each clock's period.
 
 4 Resets
@@ -399,8 +400,8 @@ In shift mode ``scan_en`` is 1 and the tester drives ``clk`` and ``hclk`` at
 and all chains shift. The shift SDC sets 2.5 ns of input and output delay on
 all ports, keeps the crossing and ``rst_n`` bounds of the functional mode,
 and uses the same uncertainties and derates. A load of the longest chain
-takes 580 cycles, 5.8 us. In run 6 the shift mode has at least 476 ps of
-setup slack at SS and 11.1 ps of hold slack at FF. The SRAM macros have no
+takes 580 cycles, 5.8 us. In run 11 the shift mode has at least 494 ps of
+setup slack at SS and 10.6 ps of hold slack at FF. The SRAM macros have no
 test logic in the block.
 
 6 Power
@@ -459,8 +460,8 @@ the default arrays break the deck's cut spacing.
 ---------------
 
 The static drop is at most 3% of 0.70 V, 21 mV, on each net, counted from
-the block's straps. Run 6 takes each strap at 0.70 V (or 0 V) over its
-whole length and finds the drops below.
+the block's straps. Runs 6 and 11 take each strap at 0.70 V (or 0 V) over
+its whole length and find the same drops, below.
 
 =======  ==========  =========  ============  ===================================
 Net      Worst drop  Share      Average drop  Worst place
@@ -774,11 +775,10 @@ macros. The sign-off marks the same figures as estimates.
 10 Open items
 =============
 
-Run 7, ``make signoff`` from a clean checkout of commit 40d3e87 with the
-same layout as run 6, ended with the verdict SIGNOFF PASS and wrote the
-sign-off's run record. Run 6 had failed only its record check, for want of
-that record. The open items and known weaknesses of the block are as
-follows.
+Run 11, ``make signoff`` from a clean checkout of commit 598dcc8 (release
+1.1), ended with the verdict SIGNOFF PASS and wrote the sign-off's run
+record, as run 7 had for release 1.0. The open items and known weaknesses
+of the block are as follows.
 
 .. list-table::
    :header-rows: 1
@@ -789,21 +789,28 @@ follows.
      - Source
    * - SRAM layout
      - The 24 SRAM macros are empty cells in the GDS (section 9)
-     - Run 6 GDS
+     - Run 11 GDS
    * - SRAM models
      - Timing, clock arrival, power and drop at the macros are estimates.
-       The worst setup slack, 13.7 ps at SS, ends at the address of the tag
-       macro of way 1. The worst path that touches no macro has 27.1 ps
-     - Run 6, slack
+       The worst setup slack, 20.9 ps at SS, runs from ``flush_thread`` into
+       a register; the worst into a macro, 22.5 ps, ends at the address of
+       the tag macro of way 1
+     - Run 11, slack
    * - Hold margin
-     - 11.1 ps at FF on a scan input inside the pass-through, and 11.9 ps
-       into the metadata macro of way 7
-     - Run 6, slack
+     - 10.6 ps at FF in both modes, at the write data of the data macro of
+       way 2, whose fakeram view asks 50 ps of hold
+     - Run 11, slack
+   * - Hold-repair cells
+     - 3,566, of which 868 come from skew of 10 to 30 ps between clock-gate
+       branches at FF, within the tree's own limit; a trial that takes out
+       the 11 single-fanout buffers before clock gates saved 227 and is not
+       in release 1.1
+     - Run 10
    * - Supply feed
      - The 1.63% drop assumes straps held at 0.70 V over their length. Fed
        at their ends only they would drop about 240 mV (section 6.1). The
        drop with the core's feed is not yet measured
-     - Run 6, ir, and estimate
+     - Runs 6 and 11, ir, and estimate
    * - M6 strap share
      - 14.0% against the limit of 15%, 35 tracks of margin
      - Run 6 floorplan
@@ -811,9 +818,9 @@ follows.
      - SS and FF only, no typical view
      - Hand-off views
    * - DRC coverage
-     - The deck ran on 95 of the die's 475 windows. 67,344 markers in 12
+     - The deck ran on 95 of the die's 475 windows. 67,862 markers in 12
        rules that stock blocks also break were not judged
-     - Run 6, drc
+     - Run 11, drc
    * - Reset to ``fetch_ready``
      - About 80 ``clk`` cycles by the design specification. The testbench
        checks a window of 64 to 130 cycles, and the exact count is not yet
@@ -829,8 +836,9 @@ follows.
        pointer) changes only ``rename_uop`` in slots presented with
        ``rename_valid`` low, which the interface specification leaves
        unspecified
-     - Run 6, mutants
+     - Run 11, mutants
    * - Test time
-     - Closed. ``make ci`` took 927 s from a clean clone of commit 40d3e87,
-       with the bench, mutants and coverage beside the layout
+     - Closed. ``make ci`` took 1,111 s from a clean clone of commit
+       2379caa with an empty HOME, with the bench, mutants and coverage
+       beside the layout
      - CI run on this machine
