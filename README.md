@@ -11,61 +11,83 @@ two register stages, and has an AHB-Lite port for configuration and debug
 reads. The block is flat, on ASAP7 with the seven-layer stack (M1 to M7),
 at 1.10 GHz.
 
-![Routed layout, run 7](runs/layout_routed.png)
+![Routed layout, run 11](runs/layout_routed.png)
 
 ## Status
 
-**Signed off.** `make signoff` on a clean checkout of commit 40d3e87, from
-an empty build folder (run 7), built the layout, passed the project's own
+**Signed off, release 1.1.** Release 1.1 is commit 598dcc8. On a clean
+checkout of it, from an empty build folder, `make signoff
+SIGNOFF_FLAGS=--record` (run 11) built the layout, passed the project's own
 checks and ended with
 
     SIGNOFF PASS macro_op_cache: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
-Release 1.0 is commit 2fb55d3 (tag `v1.0`): on a clean checkout of it,
-`make signoff` and then `signoff run signoff/macro_op_cache.toml --release`
-both ended with `SIGNOFF PASS macro_op_cache: 29 passed`, their record
-check matching run 7's figures ("Macro-op cache: release 1.0", with the
-views' manifest).
+and wrote the sign-off figures to [runs/signoff.csv](runs/signoff.csv),
+committed after the release in commit 9453afc. On the build that it left,
+`signoff run signoff/macro_op_cache.toml --release` (run 12) ended with
 
-Run 7 wrote the sign-off figures to [runs/signoff.csv](runs/signoff.csv)
-(`--record`), against which later runs are compared. Every figure below
-comes from run 7 unless the row says otherwise; the records of runs 6 and 7
-in [runs/](runs/runs.rst) hold excerpts of the sign-off reports and the
-worst paths. What stays open is listed under "Open items".
+    SIGNOFF PASS macro_op_cache: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The release note ("Macro-op cache: release 1.1") gives both runs, the
+views' manifest and what changed against release 1.0. Release 1.1 reorders
+the scan chains along the clock tree after clock tree synthesis, which cut
+the hold-repair cells from 17,453 to 3,566 ("Run 10: scan chains by clock
+tree and the hold-repair cells"), and its hand-off SDCs name their
+reference registers, so that they can be read without the sign-off
+command.
+
+Every figure below comes from run 11 unless the row says otherwise. What
+stays open is listed under "Open items".
 
 ## Targets and results
 
 The targets are those of the specification and its locked limits
 (signoff/macro_op_cache.limits.toml).
 
-| Target | Specification | Measured (run 7) | Source |
+| Target | Specification | Measured (run 11) | Source |
 |---|---|---|---|
-| Core clock | 1.10 GHz (909 ps), setup and hold met at SS and FF with 5% OCV, 30/8 ps uncertainty | setup +13.7 ps (func, SS), hold +11.1 ps (FF) | sign-off, slack |
+| Core clock | 1.10 GHz (909 ps), setup and hold met at SS and FF with 5% OCV, 30/8 ps uncertainty | setup +20.9 ps (func, SS), hold +10.6 ps (FF, both modes) | sign-off, slack |
 | Fabric clock | 400 MHz (2.5 ns), 75/8 ps uncertainty | met in both modes | sign-off, slack |
-| Scan shift | 100 MHz on both clocks | met, worst +476 ps (a bounded crossing) | sign-off, slack (mode shift) |
-| Port budgets | fetch in 410 / out 455 ps, fill in 365, flush 500, rename out 455, pass-through 365, AHB 1.0 ns | met; port registers within 24.5 ps of the mean arrival (bar 45 ps) | sign-off, sdc, clocks and slack |
-| Clock tree | clock-pin slew at most 60 ps | 31.0 ps; skew 43.5 ps | sign-off, clocks |
-| SLVT share | at most 35% of instances | 1.5% (1,323 of 86,036 instances) | `scripts/check_vt_share.py` |
-| Outline | die at most 45,800 um2, core 1.29 to 1.31 north-south over east-west, 56% starting utilization | die 187.272 x 242.190 um (45,355 um2), core aspect 1.3002, 56.0% at the floorplan, 62.0% routed | sign-off, goals; `scripts/check_utilization.py` |
+| Scan shift | 100 MHz on both clocks | met, worst +494 ps (a bounded crossing) | sign-off, slack (mode shift) |
+| Port budgets | fetch in 410 / out 455 ps, fill in 365, flush 500, rename out 455, pass-through 365, AHB 1.0 ns | met; port registers within 29.5 ps of the mean arrival (bar 45 ps) | sign-off, sdc, clocks and slack |
+| Clock tree | clock-pin slew at most 60 ps | 30.7 ps; skew 40.5 ps | sign-off, clocks |
+| SLVT share | at most 35% of instances | 1.9% (1,344 of 71,819 instances) | `scripts/check_vt_share.py` |
+| Outline | die at most 45,800 um2, core 1.29 to 1.31 north-south over east-west, 56% starting utilization | die 187.272 x 242.190 um (45,355 um2), core aspect 1.3002, 56.0% at the floorplan, 60.0% routed | sign-off, goals; `scripts/check_utilization.py` |
 | Layers | M1 to M7 only; no shape on M8, M9, V7, V8 in GDS and LEF | none in the DEF, GDS and LEF | `flow/check_layers.py` |
 | Strap share | M7 at most 25%, M6 at most 15% of tracks | M7 11.7%, M6 14.0% | floorplan stage |
-| Static IR drop | 3% per rail | 1.63% (11.4 mV) on VDD | sign-off, ir |
-| Instances | about 85,000 (estimate) | 86,012 placed cells and 24 macros (55,638 synthesized) | sign-off, size and placement |
+| Static IR drop | 3% per rail | 1.63% (11.4 mV) on VDD, as in 1.0 | sign-off, ir |
+| Instances | about 85,000 planned, corrected to about 72,000 | 71,795 placed cells and 24 macros (55,638 synthesized) | sign-off, size and placement |
 | Hit windows per cycle | 1.0 | 1.0 | bench workload, FIGURE hit_window_rate |
 | Micro-ops per lane per cycle | 1.0 | 1.0 | bench workload, FIGURE uop_rate_per_lane |
 | Hit latency | at most 8 cycles | largest 6 in the workload | bench workload |
 | Verification | coverage 90%, mutants 26/30 and 14/20 | lines 99.8%, branches 99.6%, mutants 29/30 and 20/20 | sign-off, coverage and mutants |
 | Router violations, LVS, DRC | none | none; DRC on 95 of 475 windows | sign-off, routing, lvs, drc |
-| Power | (no target) | 129.9 mW at the typical corner with the workload's activity | sign-off, power |
-| CI time | under 30 minutes | 927 s from a clean clone of 40d3e87 | `.ci/run` |
+| Power | not above release 1.0's 129.9 mW | 129.7 mW at the typical corner with the workload's activity | sign-off, power |
+| Hold-repair cells | at most 3,000 ending at scan inputs and 6,000 in all | 950 and 3,566 (17,453 in 1.0) | `make check-hold-cells` |
+| Cell area | at most 12,700 um2 | 12,287 um2 (13,176 in 1.0) | sign-off, placement |
+| CI time | under 30 minutes | 1,111 s from a clean clone of 2379caa with an empty HOME | `.ci/run` |
+
+## Releases
+
+Each release is named by its commit. A release is rebuilt on a clean
+checkout of its commit, with `build/` empty or a link to an empty folder:
+
+| Release | Commit | Rebuild and sign-off | Note |
+|---|---|---|---|
+| 1.1 | 598dcc8 | `make signoff SIGNOFF_FLAGS=--record`, since its checkout carries release 1.0's figure record; from commit 9453afc on, which adds release 1.1's record, `make signoff` compares against it (not yet run whole on such a checkout) | "Macro-op cache: release 1.1" |
+| 1.0 | 2fb55d3 | `make signoff` | "Macro-op cache: release 1.0" |
+
+A checkout of 2fb55d3 builds release 1.0 as it was signed off, with its
+placement-ordered scan chains and its own record.
 
 ## Tools
 
 The project needs the `signoff` command (the sign-off command; only its
 verdict SIGNOFF PASS signs the block off), the synthesis, place-and-route,
 simulation and equivalence tools listed with their versions in
-[tools/README.rst](tools/README.rst), and OpenROAD (pictures), KLayout (GDS
-merge), Verilator and Python 3 with the klayout module (`$PYTHON_EXE`). The
+[tools/README.rst](tools/README.rst), and OpenROAD (pictures), OpenSTA
+(hand-off SDCs), KLayout (GDS merge), Verilator and Python 3 with the
+klayout module (`$PYTHON_EXE`). The
 ASAP7 platform is read from `$FLOW_HOME/platforms/asap7`; the seven-layer
 technology is built from it into `build/tech` by `flow/make_tech.py`. Besides
 M8, M9, V7 and V8, that script also leaves V9 and Pad out of the technology
@@ -76,11 +98,14 @@ cut layer without vias; no GDS layer or deck changes.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command (`.ci/run`): the bench, mutants and coverage through the sign-off command, beside the flow through finish at 8 threads; then the hand-off views, the layer, supply-pin, floorplan and timing-abstract checks with their failing cases, the routed-database gate, the early sign-off on the placed DEF, and equivalence of the final netlist with the RTL |
+| `make ci` | The test command (`.ci/run`): the bench, mutants and coverage through the sign-off command, beside the flow through finish at 8 threads; then the hand-off views, the layer, supply-pin, floorplan, timing-abstract, view-SDC and hold-cell checks with their failing cases, the routed-database gate, the early sign-off on the placed DEF, and equivalence of the final netlist with the RTL |
 | `make test` | The bench through the sign-off command (about 2 minutes) |
 | `make synth`, `make layout` | Synthesis, and floorplan to finish |
 | `make views` | Every hand-off view in `build/views` (merged GDS, abstract LEF, Liberty and SPEF per corner, routed netlist, SDC per mode) with `manifest.txt` giving each file's size, SHA-256 and the commit that built it |
 | `make check-abstract` | The Liberty views against the flat block, port group by port group, at each corner |
+| `make check-view-sdc` | The views' SDCs read in an OpenSTA session that refuses every `source`, with every port's delays checked against the named reference register |
+| `make check-hold-cells` | Hold-repair cells by first sink (scan input, data input, SRAM pin, other logic), their area and, with `HOLD_POWER` naming a sign-off power table of the same layout, their power; fails over 3,000 at scan inputs or 6,000 in all |
+| `make hold-paths`, `make sram-margins` | Reports: the worst hold path, the mode that needs it and its cause behind every hold string; setup and hold at every SRAM input and what a later SRAM clock would trade |
 | `make xcheck`, `make xcheck-fail` | Four-state runs of the bench around each reset, and the same runs on a copy of the RTL that lost one reset, which must fail |
 | `make signoff` | Everything from a clean checkout to GDS, the project's own checks with their failing cases, then the whole sign-off command (`SIGNOFF_JOBS` cores, 8 by default; `SIGNOFF_FLAGS=--record` rewrites `runs/signoff.csv`) |
 | `signoff run signoff/macro_op_cache.toml --release` | The release bars, on the build that `make signoff` left |
@@ -99,9 +124,9 @@ its inputs changes.
 | `sim/models/` | Behavioural models of the three SRAM sizes and of the clock-gate cell |
 | `tb/` | Self-checking testbench and SystemVerilog reference model |
 | `constraints/` | SDC of the functional and scan-shift modes |
-| `flow/` | Technology build, floorplan, grid, scan, placement, clock tree, routing, ECO and finishing stages, and their checks |
-| `tools/` | Everything that names a tool: commands, synthesis script, equivalence job, log excerpts |
-| `scripts/`, `tests/` | Own checks (SLVT share, utilization, scan shift simulation, four-state reset runs, views manifest) and their failing inputs |
+| `flow/` | Technology build, floorplan, grid, scan stitching and reordering, placement, clock tree, routing, ECO and finishing stages, the hand-off SDC writer, and their checks |
+| `tools/` | Everything that names a tool: commands, synthesis script, layout hooks, equivalence job, log excerpts |
+| `scripts/`, `tests/` | Own checks (SLVT share, utilization, scan shift simulation, four-state reset runs, hold-cell count, views manifest), the SRAM-margin report, and the checks' failing inputs |
 | `signoff/` | Sign-off configuration, locked limits and the list of open items |
 | `doc/` | Design specification, interface specification, design review, integration notes, release note |
 | `runs/` | Run table, run records, sign-off figures and the layout picture |
@@ -137,11 +162,24 @@ the one row that the project keeps open is in
 - DRC ran on 95 of the die's 475 windows, and 67,344 markers in 12 rules
   that stock blocks also break were not judged.
 - The hand-off Liberty views are written for the slow and fast corners
-  only, and the hand-off SDCs read the sign-off command's helper for the
-  mean clock arrival.
-- The timing margin is thin: +13.7 ps setup on the fetch address into the
-  tag macros, +11.1 ps hold ("Run 6: first whole sign-off run and the
-  worst paths", section 3).
+  only. The hand-off SDCs name their reference registers and no longer
+  read the sign-off command's helper.
+- The hold margin is +10.6 ps at FF in both modes, at the write data of a
+  data macro, against the 50 ps hold that the fakeram views ask at every
+  pin; the setup margin is +20.9 ps at SS.
+- Of the 3,566 hold-repair cells, 1,618 end at flop data inputs. 750 of
+  them come from the port minimum budgets (input delay 0 at the mean
+  arrival, with the packer's fill registers clocked about 30 ps later) and
+  868 from skew between clock-gate branches of 10 to 30 ps at FF, mostly in
+  the pass-through's second stage and the crack lanes. The tree meets its
+  own skew limit; taking out the 11 single-fanout buffers before clock
+  gates saved 227 cells in a trial after the release run had started, and
+  is not in release 1.1 ("Run 10: scan chains by clock tree and the
+  hold-repair cells", section 5).
+- The reordered scan links are twice as long as the placement-ordered ones
+  (70 mm against 37 mm), which adds 0.24 mW to the registers and half
+  again as many gcell edges over their adjusted capacity in global
+  routing, none of them full.
 
 Weaknesses found while verifying and not yet removed: one mutant (extra
 queue-bank writes past the write pointer) changes only `rename_uop` in
@@ -152,6 +190,13 @@ stimulus keeps fetching a thread with an outstanding miss. The runs
 `+test=random_frontend` stop a thread at its miss, as a front end does,
 and give 65% hits, 18% misses and 17% cancelled windows; the cancelled
 ones are windows taken in the two cycles between a miss and its response.
+The flow's timing reads hold 1 to 5 ps better than the sign-off's, for
+reasons not yet found, so its routed ECO keeps 15 ps of hold in hand, and
+about 850 hold cells buy that margin only. The first layout with reordered
+chains moved a functional inverter at four chains' ends; the sign-off's
+gate-level workload run found it before any release, and the reorder now
+takes each chain's end from its port ("Run 10: scan chains by clock tree
+and the hold-repair cells", section 4).
 
 ## RTL freeze
 
