@@ -2,9 +2,9 @@
 .. 06_whole_signoff.rst    First whole sign-off run and the worst paths
 .. ===========================================================================
 
-==================================================
+===================================================
 Run 6: first whole sign-off run and the worst paths
-==================================================
+===================================================
 
 1 Run
 =====
@@ -81,16 +81,16 @@ uncertainty.
 
 The three worst setup paths of each mode are as follows.
 
-====  =====  ==========================  ==========================================  ==========
-Mode  Rank   Start                       End                                         Slack (ps)
-====  =====  ==========================  ==========================================  ==========
-func  1      ``fetch_vaddr[8]``          ``gen_way[1].tag_array`` ``addr_in[3]``     +13.7
-func  2      ``fetch_vaddr[8]``          ``gen_way[4].tag_array`` ``addr_in[3]``     +19.9
-func  3      ``fetch_vaddr[8]``          ``gen_way[4].meta_array`` ``addr_in[3]``    +23.2
-shift 1      ``u_xing_fabric.payload_q[5]``  ``u_xing_core.payload_q[5]``            +476.1
-shift 2      ``u_xing_fabric.payload_q[10]`` ``u_xing_core.payload_q[10]``           +599.4
-shift 3      ``u_xing_fabric.payload_q[4]``  ``u_xing_core.payload_q[4]``            +607.1
-====  =====  ==========================  ==========================================  ==========
+=====  ====  ===============================  ========================================  ==========
+Mode   Rank  Start                            End                                       Slack (ps)
+=====  ====  ===============================  ========================================  ==========
+func   1     ``fetch_vaddr[8]``               ``gen_way[1].tag_array`` ``addr_in[3]``   +13.7
+func   2     ``fetch_vaddr[8]``               ``gen_way[4].tag_array`` ``addr_in[3]``   +19.9
+func   3     ``fetch_vaddr[8]``               ``gen_way[4].meta_array`` ``addr_in[3]``  +23.2
+shift  1     ``u_xing_fabric.payload_q[5]``   ``u_xing_core.payload_q[5]``              +476.1
+shift  2     ``u_xing_fabric.payload_q[10]``  ``u_xing_core.payload_q[10]``             +599.4
+shift  3     ``u_xing_fabric.payload_q[4]``   ``u_xing_core.payload_q[4]``              +607.1
+=====  ====  ===============================  ========================================  ==========
 
 The functional mode is bound by the fetch address into the tag and
 metadata macros. The time of the worst path goes as follows.

@@ -76,8 +76,8 @@ F      As k                                    As k, ECO 15/15 ps,    3,724   70
                                                delay cells                                             (func)
 p      As F, tree skew limit 15 ps             As F                   3,724   70.3     as F            not run
 G      As F, scan_out end fixed (section 4)    As F                   3,566   70.3     +18.9 / +15.0   section 3
-q      As G, 11 single-fanout buffers before   As F                   3,339   not      +15.7 / +14.7   not run
-       clock gates taken out                                                  measured
+q      As G, 11 single-fanout buffers before   As F                   3,339   70.4     +15.7 / +14.7   not run
+       clock gates taken out
 =====  ======================================  =====================  ======  =======  ==============  ==============
 
 The reorder alone (a) cut the cells by two thirds, and the clock-tree order
