@@ -195,7 +195,11 @@ The largest groups and their causes are these.
 Of the 3,566 cells, 2,345 would leave the slack at 0 ps or more without
 them; 1,312 of those would leave under 10 ps, and 847 under 15 ps, which is
 what the ECO's 15 ps margin buys against the gap between the flow's and the
-sign-off's timing.
+sign-off's timing. That gap comes at least in part from extraction: on G
+the flow's parasitics hold 212.0 pF of net capacitance in all and the
+sign-off's 190.8 pF, a median of 18% more a net (both read from the
+fast-corner SPEF files), so the flow's data paths are slower, its hold
+reads better and its setup worse than the sign-off's.
 
 6 SRAM clock trade
 ==================
