@@ -197,8 +197,8 @@ them; 1,312 of those would leave under 10 ps, and 847 under 15 ps, which is
 what the ECO's 15 ps margin buys against the gap between the flow's and the
 sign-off's timing. That gap comes at least in part from extraction: on G
 the flow's parasitics hold 212.0 pF of net capacitance in all and the
-sign-off's 190.8 pF, a median of 18% more a net (both read from the
-fast-corner SPEF files), so the flow's data paths are slower, its hold
+sign-off's 190.8 pF, and a net's capacitance is 18% lower in the
+sign-off's on the median (both read from the fast-corner SPEF files), so the flow's data paths are slower, its hold
 reads better and its setup worse than the sign-off's.
 
 6 SRAM clock trade

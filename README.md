@@ -193,9 +193,9 @@ ones are windows taken in the two cycles between a miss and its response.
 The flow's timing reads hold 1 to 5 ps better than the sign-off's, so its
 routed ECO keeps 15 ps of hold in hand, and about 850 hold cells buy that
 margin only. On run 11's layout the flow's extraction gives 212 pF of net
-capacitance in all against the sign-off's 191 pF (a median of 18% more a
-net), which makes the flow's data paths slower; matching the two
-extractions is the next step. The first layout with reordered
+capacitance in all against the sign-off's 191 pF, and a net's capacitance
+is 18% lower in the sign-off's on the median, which makes the flow's data
+paths slower; matching the two extractions is the next step. The first layout with reordered
 chains moved a functional inverter at four chains' ends; the sign-off's
 gate-level workload run found it before any release, and the reorder now
 takes each chain's end from its port ("Run 10: scan chains by clock tree
