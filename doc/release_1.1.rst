@@ -35,8 +35,11 @@ committed after the release, in commit
 9453afc, with run 11's record. A checkout of the release commit itself
 carries release 1.0's figure record, so it is signed off again with
 ``SIGNOFF_FLAGS=--record``. A checkout of 9453afc or later carries release
-1.1's, against which a plain ``make signoff`` compares its figures; no
-whole run of that kind was made for this note.
+1.1's, against which a plain ``make signoff`` compares its figures. Run 13,
+``make signoff THREADS=8 SIGNOFF_JOBS=8`` on a clean checkout of commit
+172639b, which adds this note, ended with
+``SIGNOFF PASS macro_op_cache: 29 passed``, its record check passed (20 of
+20 items).
 
 2 Changes against release 1.0
 =============================

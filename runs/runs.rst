@@ -35,6 +35,7 @@ Run   Commit    Stage    WNS (ps)   TNS (ps)   Hold (ps)   Overflow   DRC   Area
 10    598dcc8   finish   +18.9      0          +15.0       0          0     12,451       10_scan_reorder.rst
 11    598dcc8   finish   +18.9      0          +15.0       0          0     12,451       11_release_1_1.rst
 12    598dcc8   finish   +18.9      0          +15.0       0          0     12,451       Release 1.1 note
+13    172639b   finish   +18.9      0          +15.0       0          0     12,451       Release 1.1 note
 ====  ========  =======  =========  =========  ==========  =========  ====  ===========  ============================
 
 Run 1 ran the flow scripts by hand on the netlist of commit 91cba89, before
@@ -57,4 +58,7 @@ reads 12,451 um2 where the sign-off's cell area is 12,287 um2. Run 11 is ``make 
 checkout of commit 598dcc8, which rebuilt run 10's layout exactly and
 wrote the present ``runs/signoff.csv``. Run 12 is release 1.1:
 ``signoff run --release`` on the build that run 11 left ("Macro-op cache:
-release 1.1").
+release 1.1"). Run 13 is
+``make signoff`` on a clean checkout of commit 172639b, which carries
+release 1.1's record: SIGNOFF PASS with 29 checks passed, the record
+compared (20 of 20 items).

@@ -74,7 +74,7 @@ checkout of its commit, with `build/` empty or a link to an empty folder:
 
 | Release | Commit | Rebuild and sign-off | Note |
 |---|---|---|---|
-| 1.1 | 598dcc8 | `make signoff SIGNOFF_FLAGS=--record`, since its checkout carries release 1.0's figure record; from commit 9453afc on, which adds release 1.1's record, `make signoff` compares against it (not yet run whole on such a checkout) | "Macro-op cache: release 1.1" |
+| 1.1 | 598dcc8 | `make signoff SIGNOFF_FLAGS=--record`, since its checkout carries release 1.0's figure record; from commit 9453afc on, which adds release 1.1's record, `make signoff`, which compares against it (run 13, on a clean checkout of 172639b: `SIGNOFF PASS macro_op_cache: 29 passed`) | "Macro-op cache: release 1.1" |
 | 1.0 | 2fb55d3 | `make signoff` | "Macro-op cache: release 1.0" |
 
 A checkout of 2fb55d3 builds release 1.0 as it was signed off, with its
