@@ -286,3 +286,76 @@ are as follows.
        does not hold.
      - Each release is named by its commit alone.
      - Release 1.1 note
+
+5 Review of the crack mask read
+===============================
+
+The functional ECO of release 1.2, which lets a debug read of array 3 return
+a crack mask, was reviewed before it was built, from the requirements, the
+two specifications and the ECO plan alone. The findings, E1 to E7, are as
+follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 10 28 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - E1
+     - A fabric reset while a mask read waits in the core for the hold: the
+       fabric sends the reset configuration as soon as request and
+       acknowledge are low, and could take the read's late acknowledge as
+       that of the configuration.
+     - High
+     - None needed in the logic: the core finishes a read whose request
+       fell without an acknowledge and takes the next command afterwards.
+       The rule was missing from the interface specification and is now in
+       its section 9.2.
+     - ECO bench, fabric reset during a held mask read
+   * - E2
+     - The fill rule of the first draft promised a 0 after a fill, but a
+       window accepted by the fill's last beat can still train the head way
+       after the clear, and a dropped fill clears nothing.
+     - High
+     - Interface 8.6 states both exceptions.
+     - ECO bench, fill clear test
+   * - E3
+     - After a core reset the first read need not return 0 (a window can
+       train first), and a reset that follows the acknowledge ends the read
+       with done, not error.
+     - Medium
+     - Interface 8.6 and section 10 give both outcomes.
+     - ECO bench, core reset test
+   * - E4
+     - Outcomes not stated or not visible at the ports: training by a
+       flushed window, the order of a ``PRED_RESET`` written while busy, the
+       word "usually", and scan shift with a read pending.
+     - Medium
+     - The first two are free in 8.6, the word is gone, and section 9.1
+       says that both resets follow a shift and a pending read is lost.
+     - ECO bench; scan shift simulation
+   * - E5
+     - The tests after a fill clear, ``PRED_RESET`` and a core reset would
+       pass on release 1.1, where array 3 reads 0.
+     - Medium
+     - Each test reads a non-zero mask before the clear, so that it fails
+       on release 1.1's RTL.
+     - ECO bench on release 1.1's RTL
+   * - E6
+     - The 1,000-cell cap had no estimate, and the cone rule rebuilds the
+       debug word multiplexer's low byte.
+     - Medium
+     - The import reports its cells and stops above 1,000. The cones take
+       278 cells and sweep 145.
+     - ECO run, stage e1
+   * - E7
+     - Wording: the index may hold the set already, and stage 3's mask
+       register was not named. The 90 ps figure rests on the flow's
+       extraction.
+     - Low
+     - Reworded in the plan and the design specification. The sign-off
+       timing reports give the lookup's mask path and the new paths.
+     - ECO sign-off run

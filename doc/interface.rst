@@ -379,8 +379,8 @@ Each set and way has an eight-bit crack mask, one bit a macro-op. The mask of
 a hit window's head way predicts which macro-ops crack. A misprediction costs
 latency only: the micro-ops written are always correct. A mismatch writes the
 actual mask; a fill clears the mask of the head way it writes; ``PRED_RESET``
-and a core reset clear all 512. The predictor is not visible at the ports
-except through latency.
+and a core reset clear all 512. Outside latency, the masks are seen only
+through a debug read of array 3 (8.2, 8.6).
 
 8 AHB-Lite registers
 ====================
@@ -413,7 +413,9 @@ Offset  Register        Type  Reset    Fields
 Array 0 is the tag macro, 1 the metadata macro and 2 the data macro of the
 way. For the tag and metadata arrays the word field is ignored and the macro
 word is returned with zeros above it. For data, word ``w`` is bits
-[32w+31:32w] of the line. Array 3 returns 0 with DBG_STATUS.done set.
+[32w+31:32w] of the line. Array 3 is the predictor: DBG_DATA[7:0] is the
+crack mask of the set and way, with zeros above it, and the word field is
+ignored. Release 1.1 returns 0 for array 3, with DBG_STATUS.done set.
 
 8.3 Debug reads
 ---------------
@@ -470,6 +472,42 @@ Bits     Field         Meaning
 The second line carries the same address, upper, offset and thread fields as
 its head.
 
+8.6 Crack mask reads
+--------------------
+
+A read of array 3 returns the mask as it stands in one core cycle, the cycle
+in which the core performs the read. That cycle lies between the
+``DBG_ADDR`` write and the setting of DBG_STATUS.done. Writes to the mask
+are ordered against it as follows.
+
+* Training by a window whose first micro-op was presented on ``rename_valid``
+  before the ``DBG_ADDR`` write is seen, unless a later write covers it.
+  Training by a window accepted after done is set is not seen. A window in
+  flight when ``DBG_ADDR`` is written may train before or after the read,
+  and the order is free.
+* A window removed by a flush (section 6) may or may not have trained its
+  head way's mask, and the order is free.
+* A fill that writes a head way clears its mask. A fill whose write ended
+  (``fill_ready`` high again after its last beat) before the ``DBG_ADDR``
+  write is seen, except that a window accepted no later than the fill's
+  last beat can train that way after the clear ("Macro-op cache: design
+  specification", 3.4).
+  A fill dropped as already present, or for any other reason in section 5, clears
+  nothing. A fill whose last beat is accepted after done is set is not
+  seen. For a fill in between the order is free.
+* A ``PRED_RESET`` whose bit reads 0 before the ``DBG_ADDR`` write is seen.
+  Predictor clear and debug read share the command handshake (8.4). For a
+  ``PRED_RESET`` written while DBG_STATUS.busy is set the order is free.
+* A core reset during the read ends it with error (8.3), or with done and
+  the mask from before the reset if the reset follows the read's
+  acknowledge in the core. Every mask is 0 after a core reset, so a read
+  after the core is ready again returns 0 unless a window has trained the
+  mask since.
+
+To read a settled mask, stop fetch or wait until rename has taken the windows
+of interest, then write ``DBG_ADDR``. A mask read, like every debug read,
+stops admission for a few cycles, and lookups go on afterwards.
+
 9 Resets
 ========
 
@@ -490,6 +528,10 @@ pass-through drops beats while the core is in reset; ``l2fill_out_valid`` is
 low until two cycles after the first beat entered after reset. The flush
 ports are ignored in reset.
 
+Scan shift loads every flop from the chains, the command handshake and a
+pending debug read included. After a shift both resets must be applied
+before functional use, and a read pending at the shift is lost.
+
 AHB register writes are accepted with no wait during a core reset, and are
 sent once the core is ready again. A debug read is refused (8.3).
 
@@ -500,7 +542,10 @@ sent once the core is ready again. A debug read is refused (8.3).
 the same edge as the manager. It returns ``CTRL``, ``WAY_LOCK``,
 ``DBG_ADDR``, ``DBG_STATUS`` and ``DBG_DATA`` to their reset values, abandons
 any command in flight, and sends the reset configuration to the core once the
-handshake is idle. An AHB transfer in the first cycle after the reset ends
+handshake is idle. A debug read that the core still performs when the
+request falls is finished there without an acknowledge, so the next command,
+the reset configuration included, is taken after it and acknowledged on its
+own. An AHB transfer in the first cycle after the reset ends
 is served normally. Lookups, fills and rename continue; the core keeps its
 previous configuration until the new copy arrives. While ``ahb_hresetn`` is
 low ``ahb_hreadyout`` is high and no transfer is accepted.
@@ -526,6 +571,16 @@ Flush against the skid register or a held tag read   The window is removed if of
 Flush in the cycle a window is accepted              The window is removed.
 Training, fill clear and PRED_RESET on one mask      Applied in the order fill clear, training, PRED_RESET;
                                                      the last wins within a cycle.
+Mask read (array 3) and training of that mask        Seen if the window reached rename before the DBG_ADDR
+                                                     write, not seen if accepted after done; else free (8.6).
+Mask read and a fill of that set and head way        Seen if the fill ended before the DBG_ADDR write, not
+                                                     seen if its last beat comes after done; else free (8.6).
+Mask read and PRED_RESET                             One command at a time. Seen if PRED_RESET reads 0
+                                                     before the DBG_ADDR write, else free (8.6).
+Mask read and a flushed window's training            Free (8.6).
+Core reset during a mask read                        Error, or done with the old mask if the reset follows
+                                                     the acknowledge. Masks read 0 until trained again.
+Fabric reset during a mask read                      Command abandoned (9.2); DBG_DATA reads 0.
 WAY_LOCK changed during a fill                       Old or new value (8.4).
 flush_invalidate during a fill                       The waiting or partly assembled window is discarded (6).
 flush_invalidate during a walk                       The walk restarts at set 0.

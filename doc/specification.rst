@@ -191,7 +191,9 @@ Admission is stopped first, by ``fetch_ready`` low, and the windows ahead
 drain. When several are waiting, the walk goes first, then the fill, then
 the debug read. The skid condition keeps a maintenance access out of the
 cycle in which the skid window's tag read is issued when the hold falls
-(case C3 in "Macro-op cache: design review").
+(case C3 in "Macro-op cache: design review"). A read of the crack masks
+also waits until stage 2's index holds its set (3.4), which adds one cycle
+when stage 2 held another set.
 
 2.4 Miss cancel
 ---------------
@@ -313,6 +315,17 @@ the head way's mask, a mismatch writes the actual mask (training, from
 ``uop_dispatch``), and a predictor clear from ``PRED_RESET`` clears all 512.
 A training that arrives after its way was refilled writes a stale mask into
 the new window's entry, which costs only latency.
+
+A debug read of array 3 reuses the predictor's one read port. While the read
+waits with stage 2 empty and admission stopped, ``maintenance_control`` loads
+the read's set into stage 2's index (``stage2_vaddr[10:5]``), and it issues
+the read only once the index holds that set, which may already be so. In
+the issue cycle stage 3 takes the set's eight masks into its mask register
+(``stage3_masks_q``), as for a hit, and the capture cycle selects the way
+from that register. The way select therefore starts from a register. Neither adds logic to the lookup's path from the index
+through the 64:1 multiplexer, which has about 90 ps of slack. No flip-flop
+or clock gate is added; the stage-2 and stage-3 clock gates each gain one
+enable term. Release 1.1 had no such read and returned 0 for array 3.
 
 3.5 Queue
 ---------
