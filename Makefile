@@ -442,6 +442,132 @@ OWN_CHECKS = check-layers check-floorplan check-utilization check-vt scan-sim xc
              check-view-sdc-fail check-hold-cells-fail
 
 # ----------------------------------------------------------------------------
+# Functional ECO on release 1.1's routed database
+# ----------------------------------------------------------------------------
+
+# The patches apply to a copy of the sources. Synthesis of the copy gives the
+# cones that the stages take into a copy of the released database; the flow's
+# finish stage then fills it and writes the views.
+ECO_DIR         = $(BUILD_DIR)/eco
+ECO_SOURCE      = $(ECO_DIR)/src
+ECO_PATCHES    := $(sort $(wildcard eco/*.patch))
+ECO_CHANGES     = eco/debug_masks_changes.txt
+ECO_DESIGN      = $(ECO_DIR)/design.json
+ECO_SYNTH_DIR   = $(ECO_DIR)/synth
+ECO_NETLIST     = $(ECO_SYNTH_DIR)/$(DESIGN).v
+ECO_LAYOUT_DIR  = $(ECO_DIR)/layout
+ECO_VIEWS_DIR   = $(ECO_DIR)/views
+ECO_CONES       = $(ECO_LAYOUT_DIR)/cones.tcl
+ECO_TOML        = signoff/$(DESIGN)_eco.toml
+ECO_RTL_FILES   = $$($(PYTHON) -c 'import json; print(" ".join(json.load(open("$(ECO_DESIGN)"))["files"]))')
+ECO_INPUTS      = design.json $(RTL_FILES) $(wildcard tb/*) $(ECO_PATCHES) scripts/eco_design.py
+
+.PHONY: eco-source eco-synth eco-cones eco-import eco-place eco-route eco-repair eco-finish eco-layout \
+        eco-views eco-equiv eco-scan-sim eco-check-vt eco-check-abstract eco-check-view-sdc eco-xcheck \
+        eco-bench-1.1 eco-ci-function eco-ci-gate eco-check-except eco-check-except-fail eco-signoff
+
+eco-source:
+	$(call stamped,$(ECO_DESIGN),$(ECO_INPUTS),, \
+	  rm -rf $(ECO_SOURCE) && mkdir -p $(ECO_SOURCE) && cp -r rtl tb design.json $(ECO_SOURCE)/ && \
+	  for patch in $(ECO_PATCHES); do patch -d $(ECO_SOURCE) -p1 --no-backup-if-mismatch < $$patch; done && \
+	  $(PYTHON) scripts/eco_design.py --source $(ECO_SOURCE) --out $(ECO_DESIGN))
+
+eco-synth: eco-source tech
+	$(call stamped,$(ECO_NETLIST),$(ECO_INPUTS) $(SDC_FUNC) $(SYNTH_SCRIPT) tools/tools.mk $(TECH_LEF),LANES=$(LANES), \
+	  DESIGN_TOP=$(DESIGN) LANES=$(LANES) SYNTH_DIR=$(ECO_SYNTH_DIR) RTL_FILES="$(ECO_RTL_FILES)" \
+	  $(SYNTH) $(SYNTH_SCRIPT) 2>&1 | tee $(ECO_SYNTH_DIR)/synth.log)
+
+eco-cones: eco-synth
+	$(call stamped,$(ECO_CONES),$(ECO_NETLIST) $(ECO_CHANGES) scripts/eco_cones.py $(TECH_DIR)/*.lef,, \
+	  $(PYTHON) scripts/eco_cones.py --netlist $(ECO_NETLIST) --lef-dir $(TECH_DIR) --changes $(ECO_CHANGES) \
+	    --out $(ECO_CONES) --report $(ECO_LAYOUT_DIR)/cones.txt)
+
+# $(call eco_stage,NAME,PREVIOUS DATABASE AND INPUTS)
+define eco_stage
+	$(call stamped,$(ECO_LAYOUT_DIR)/eco_$(1).odb,flow/eco/$(1).tcl flow/eco/settings.tcl flow/settings.tcl $(LAYOUT_HOOKS) $(2) $(SDC_FUNC) $(SDC_SHIFT),THREADS=$(THREADS), \
+	  LAYOUT_DIR=$(ECO_LAYOUT_DIR) NETLIST=$(ECO_NETLIST) ECO_START=$(LAYOUT_DIR)/7_finish.odb ECO_CONES=$(ECO_CONES) \
+	    $(PNR) flow/eco/$(1).tcl 2>&1 | tee $(ECO_LAYOUT_DIR)/eco_$(1).log)
+endef
+
+eco-import: finish eco-cones
+	$(call eco_stage,1_import,$(LAYOUT_DIR)/7_finish.odb $(ECO_CONES))
+
+eco-place: eco-import
+	$(call eco_stage,2_place,$(ECO_LAYOUT_DIR)/eco_1_import.odb)
+
+eco-route: eco-place
+	$(call eco_stage,3_route,$(ECO_LAYOUT_DIR)/eco_2_place.odb)
+
+eco-repair: eco-route
+	$(call eco_stage,4_repair,$(ECO_LAYOUT_DIR)/eco_3_route.odb)
+
+eco-finish: eco-repair
+	$(call stamped,$(ECO_LAYOUT_DIR)/7_finish.odb,flow/7_finish.tcl flow/settings.tcl flow/merge_gds.py $(LAYOUT_HOOKS) $(ECO_LAYOUT_DIR)/eco_4_repair.odb $(SDC_FUNC) $(SDC_SHIFT),THREADS=$(THREADS), \
+	  LAYOUT_DIR=$(ECO_LAYOUT_DIR) NETLIST=$(ECO_NETLIST) $(PNR) flow/7_finish.tcl 2>&1 | tee $(ECO_LAYOUT_DIR)/7_finish.log)
+
+eco-layout: eco-finish
+
+# Views and checks of the ECO database, by the frozen design's own targets
+ECO_OVERRIDES = LAYOUT_DIR=$(ECO_LAYOUT_DIR) VIEWS_DIR=$(ECO_VIEWS_DIR) ABSTRACT_DIR=$(ECO_DIR)/abstract \
+                NETLIST=$(ECO_NETLIST) PICTURE_STAGES=7_finish THREADS=$(VIEW_THREADS)
+
+eco-views: eco-finish
+	$(MAKE) --no-print-directory views-steps $(ECO_OVERRIDES)
+
+eco-check-abstract: eco-views
+	$(MAKE) --no-print-directory check-abstract-steps $(ECO_OVERRIDES)
+
+eco-check-view-sdc: eco-views
+	$(MAKE) --no-print-directory check-view-sdc-steps $(ECO_OVERRIDES)
+
+eco-equiv: eco-finish
+	DESIGN_TOP=$(DESIGN) LANES=$(LANES) SYNTH_DIR=$(ECO_SYNTH_DIR) RTL_FILES="$(ECO_RTL_FILES)" \
+	  SYNTH_REF="$(SYNTH_REF)" EQUIV="$(EQUIV)" \
+	  $(PYTHON) $(EQUIV_SCRIPT) $(ECO_LAYOUT_DIR)/7_finish.v
+
+# The chains are those of release 1.1; the ECO adds no flop.
+eco-scan-sim: eco-finish
+	PYTHON=$(PYTHON) tests/scan/run_scan.sh $(ECO_LAYOUT_DIR)/7_finish.v $(LAYOUT_DIR)/3_cts.log
+
+eco-check-vt: eco-finish
+	$(PYTHON) scripts/check_vt_share.py $(ECO_LAYOUT_DIR)/7_finish.def --limit 35
+
+eco-xcheck: eco-source
+	SIM="$(SIM)" SIM_THREAD_FLAGS="$(SIM_THREAD_FLAGS)" tests/xcheck/run_xcheck.sh $(ECO_SOURCE)/rtl $(ECO_DIR)/xcheck
+
+# The removed cells that the frozen table excepts are exactly those that the
+# import stage swept.
+ECO_EXCEPT = $(PYTHON) scripts/eco_except.py --toml $(ECO_TOML)
+
+eco-check-except: eco-import
+	$(ECO_EXCEPT) --removed $(ECO_LAYOUT_DIR)/eco_1_removed_cells.txt
+
+# The comparison must reject a sweep that removed one cell more.
+eco-check-except-fail: eco-import
+	mkdir -p $(ECO_DIR)/cases
+	{ cat $(ECO_LAYOUT_DIR)/eco_1_removed_cells.txt; echo extra_removed_cell; } > $(ECO_DIR)/cases/removed_one_more.txt
+	@status=0; \
+	$(ECO_EXCEPT) --removed $(ECO_DIR)/cases/removed_one_more.txt || status=$$?; \
+	if [ $$status -ne 1 ]; then \
+	  echo "eco-check-except-fail: expected exit 1 on removed_one_more.txt, got $$status"; \
+	  exit 1; \
+	fi; \
+	echo "eco-check-except-fail: removed_one_more.txt rejected as expected"
+
+# Routed-database gate of the ECO database, as for the frozen design
+eco-ci-gate: eco-finish
+	LAYOUT_DIR=$(ECO_LAYOUT_DIR) NETLIST=$(ECO_NETLIST) $(PNR) flow/ci_gate.tcl 2>&1 | tee $(ECO_LAYOUT_DIR)/ci_gate.log
+
+ECO_OWN_CHECKS = eco-equiv eco-scan-sim eco-check-vt eco-check-abstract eco-check-view-sdc eco-xcheck \
+                 eco-check-except eco-check-except-fail
+
+eco-ci-function: eco-source
+	signoff run $(ECO_TOML) -j $(SIGNOFF_JOBS) --only design,bench,mutants,coverage --out $(SIGNOFF_DIR)/eco-ci-function
+
+eco-signoff: eco-views $(ECO_OWN_CHECKS)
+	signoff run $(ECO_TOML) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)/$(DESIGN)-eco
+
+# ----------------------------------------------------------------------------
 # Sign-off
 # ----------------------------------------------------------------------------
 
@@ -487,10 +613,16 @@ ci-layout:
 	  check-abstract-fail check-view-sdc check-view-sdc-fail ci-gate ci-gate-fail early-placed \
 	  check-floorplan check-floorplan-fail check-hold-cells check-hold-cells-fail equiv-final
 
-signoff: views $(OWN_CHECKS)
-	signoff run $(SIGNOFF_TOML) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)/$(DESIGN)
+# The frozen design and its ECO are signed off one after the other, each with
+# its own configuration and record; a failure of the first still lets the
+# second run.
+signoff: views $(OWN_CHECKS) eco-views $(ECO_OWN_CHECKS)
+	@status=0; \
+	signoff run $(SIGNOFF_TOML) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)/$(DESIGN) || status=1; \
+	signoff run $(ECO_TOML) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)/$(DESIGN)-eco || status=1; \
+	exit $$status
 
 ci-flow: check-layers-fail check-layers synth equiv early
 
 clean:
-	rm -rf $(TECH_DIR) $(SYNTH_DIR) $(LAYOUT_DIR) $(VIEWS_DIR) $(ABSTRACT_DIR) $(SIGNOFF_DIR)
+	rm -rf $(TECH_DIR) $(SYNTH_DIR) $(LAYOUT_DIR) $(VIEWS_DIR) $(ABSTRACT_DIR) $(ECO_DIR) $(SIGNOFF_DIR)
