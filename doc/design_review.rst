@@ -292,7 +292,8 @@ are as follows.
 
 The functional ECO of release 1.2, which lets a debug read of array 3 return
 a crack mask, was reviewed before it was built, from the requirements, the
-two specifications and the ECO plan alone. The findings, E1 to E7, are as
+two specifications and the ECO plan alone, which gave E1 to E7. E8 came
+from writing the ECO's tests from the specifications. The findings are as
 follows.
 
 .. list-table::
@@ -359,3 +360,14 @@ follows.
      - Reworded in the plan and the design specification. The sign-off
        timing reports give the lookup's mask path and the new paths.
      - ECO sign-off run
+   * - E8
+     - Found while writing the ECO's tests from the specifications: the
+       design specification (2.2, 6.4) raised the hold below 16 free
+       entries, where the RTL raises it above 24 entries in use, which
+       leaves 16 free after the next beat. Interface 8.6 also left windows
+       accepted between the ``DBG_ADDR`` write and done, and a
+       ``PRED_RESET`` merged with a clear under way, without a rule.
+     - Medium
+     - The design specification gives the RTL's rule, and 8.6 makes both
+       cases free or states their outcome.
+     - ECO bench, ``mask_traffic`` and ``mask_pred_reset``

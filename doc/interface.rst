@@ -482,9 +482,9 @@ are ordered against it as follows.
 
 * Training by a window whose first micro-op was presented on ``rename_valid``
   before the ``DBG_ADDR`` write is seen, unless a later write covers it.
-  Training by a window accepted after done is set is not seen. A window in
-  flight when ``DBG_ADDR`` is written may train before or after the read,
-  and the order is free.
+  Training by a window accepted after done is set is not seen. Any other
+  window, whether in flight at the ``DBG_ADDR`` write or accepted before
+  done is set, may train before or after the read, and the order is free.
 * A window removed by a flush (section 6) may or may not have trained its
   head way's mask, and the order is free.
 * A fill that writes a head way clears its mask. A fill whose write ended
@@ -496,8 +496,11 @@ are ordered against it as follows.
   nothing. A fill whose last beat is accepted after done is set is not
   seen. For a fill in between the order is free.
 * A ``PRED_RESET`` whose bit reads 0 before the ``DBG_ADDR`` write is seen.
-  Predictor clear and debug read share the command handshake (8.4). For a
-  ``PRED_RESET`` written while DBG_STATUS.busy is set the order is free.
+  A write merged with a clear already under way (8.4) reads 0 once that
+  clear is done, so training that lands between that clear and the merged
+  write can remain. Predictor clear and debug read share the command
+  handshake (8.4). For a ``PRED_RESET`` written while DBG_STATUS.busy is set
+  the order is free.
 * A core reset during the read ends it with error (8.3), or with done and
   the mask from before the reset if the reset follows the read's
   acknowledge in the core. Every mask is 0 after a core reset, so a read

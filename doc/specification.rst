@@ -156,8 +156,8 @@ window is in stage 5.
 
 Flow control is one signal, the hold, for the whole hit pipeline. It is
 computed in ``uop_dispatch`` from its own registers only. It is raised for a
-second dispatch beat, for a mispredict replay, while the queue has fewer
-than 16 free entries, and for every crack pass after the first when
+second dispatch beat, for a mispredict replay, while more than 24 queue
+entries are in use (6.4), and for every crack pass after the first when
 ``LANES`` is below 8.
 
 The hold acts in the cycle in which it is high. The stage clock gates of
@@ -510,9 +510,11 @@ other slot, so the queue order and pointers need no compaction.
 6.4 Free entries
 ----------------
 
-The hold is raised while fewer than 16 entries are free, counting holes as
-used. The window in the crack register can still write up to 16 micro-ops
-after the hold is raised, so the queue never overflows.
+The hold is raised in the cycle after the entries in use, with that cycle's
+writes and reads and counting holes as used, exceed 24 of the 48. With the
+beat written next (up to eight micro-ops), 16 entries then stay free for the
+window in the crack register, which can still write up to 16 micro-ops after
+the hold is raised, so the queue never overflows.
 
 7 AHB-Lite and the crossing
 ===========================
