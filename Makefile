@@ -464,7 +464,7 @@ ECO_INPUTS      = design.json $(RTL_FILES) $(wildcard tb/*) $(ECO_PATCHES) scrip
 
 .PHONY: eco-source eco-synth eco-cones eco-import eco-place eco-route eco-repair eco-finish eco-layout \
         eco-views eco-equiv eco-scan-sim eco-check-vt eco-check-abstract eco-check-view-sdc eco-xcheck \
-        eco-bench-1.1 eco-ci-function eco-ci-gate eco-check-except eco-check-except-fail eco-signoff
+        eco-bench-1.1 eco-bench-1.1-fail eco-ci-function eco-ci-gate eco-check-except eco-check-except-fail eco-signoff
 
 eco-source:
 	$(call stamped,$(ECO_DESIGN),$(ECO_INPUTS),, \
@@ -558,11 +558,32 @@ eco-check-except-fail: eco-import
 eco-ci-gate: eco-finish
 	LAYOUT_DIR=$(ECO_LAYOUT_DIR) NETLIST=$(ECO_NETLIST) $(PNR) flow/ci_gate.tcl 2>&1 | tee $(ECO_LAYOUT_DIR)/ci_gate.log
 
-ECO_OWN_CHECKS = eco-equiv eco-scan-sim eco-check-vt eco-check-abstract eco-check-view-sdc eco-xcheck \
+# Each new test of the ECO bench must fail on release 1.1's RTL, where
+# array 3 reads 0.
+ECO_NEW_TESTS = mask_train mask_fill mask_pred_reset mask_fabric_reset mask_core_reset mask_traffic
+
+eco-bench-1.1: eco-source
+	$(PYTHON) scripts/eco_design.py --source $(ECO_SOURCE) --out $(ECO_DIR)/bench_on_1_1.json \
+	  --project-rtl --tests $(ECO_NEW_TESTS)
+	signoff run $(ECO_TOML) -D design=bench_on_1_1 -j $(SIGNOFF_JOBS) --only design,bench \
+	  --out $(SIGNOFF_DIR)/eco-bench-1.1 || true
+	$(PYTHON) scripts/expect_bench_fail.py $(SIGNOFF_DIR)/eco-bench-1.1/report.json $(ECO_NEW_TESTS)
+
+# The check must reject a report whose runs pass or crash.
+eco-bench-1.1-fail:
+	@status=0; \
+	$(PYTHON) scripts/expect_bench_fail.py tests/cases/bench_runs_pass.json mask_train mask_fill || status=$$?; \
+	if [ $$status -ne 1 ]; then \
+	  echo "eco-bench-1.1-fail: expected exit 1 on tests/cases/bench_runs_pass.json, got $$status"; \
+	  exit 1; \
+	fi; \
+	echo "eco-bench-1.1-fail: bench_runs_pass.json rejected as expected"
+
+ECO_OWN_CHECKS = eco-bench-1.1 eco-bench-1.1-fail eco-equiv eco-scan-sim eco-check-vt eco-check-abstract eco-check-view-sdc eco-xcheck \
                  eco-check-except eco-check-except-fail
 
 eco-ci-function: eco-source
-	signoff run $(ECO_TOML) -j $(SIGNOFF_JOBS) --only design,bench,mutants,coverage --out $(SIGNOFF_DIR)/eco-ci-function
+	signoff run $(ECO_TOML) -j $(SIGNOFF_JOBS) --only lock,design,bench,mutants,coverage --out $(SIGNOFF_DIR)/eco-ci-function
 
 eco-signoff: eco-views $(ECO_OWN_CHECKS)
 	signoff run $(ECO_TOML) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)/$(DESIGN)-eco
@@ -580,6 +601,7 @@ test:
 
 ci-function:
 	signoff run $(SIGNOFF_TOML) -j $(SIGNOFF_JOBS) --only lock,design,bench,mutants,coverage --out $(SIGNOFF_DIR)/ci-function
+	$(MAKE) --no-print-directory eco-ci-function
 
 # Routed database: placement, supplies, unrouted nets and slack against
 # signoff/pending
@@ -605,13 +627,15 @@ equiv-final: finish
 # that the layout leaves free.
 CI_FUNCTION_JOBS ?= 7
 
-ci:
+# The patched copy is made first, since both halves read it.
+ci: eco-source
 	$(MAKE) -j 2 ci-function ci-layout SIGNOFF_JOBS=$(CI_FUNCTION_JOBS)
 
 ci-layout:
 	$(MAKE) -j 1 check-layers-fail check-layers views check-supply-pins-fail check-abstract \
 	  check-abstract-fail check-view-sdc check-view-sdc-fail ci-gate ci-gate-fail early-placed \
-	  check-floorplan check-floorplan-fail check-hold-cells check-hold-cells-fail equiv-final
+	  check-floorplan check-floorplan-fail check-hold-cells check-hold-cells-fail equiv-final \
+	  eco-ci-gate eco-check-except eco-check-except-fail eco-equiv
 
 # The frozen design and its ECO are signed off one after the other, each with
 # its own configuration and record; a failure of the first still lets the

@@ -4,11 +4,12 @@
 
 include = ["signoff/macro_op_cache.limits.toml", "signoff/macro_op_cache.block.toml"]
 name    = "macro_op_cache-eco"
-design  = "build/eco/design.json"
+design  = "build/eco/$design.json"
 patience = 3
 
 [vars]
 layout = "eco/layout"
+design = "design"
 
 [files]
 synth = "build/eco/synth/macro_op_cache.v"
