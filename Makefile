@@ -627,23 +627,33 @@ equiv-final: finish
 # that the layout leaves free.
 CI_FUNCTION_JOBS ?= 7
 
-# The patched copy is made first, since both halves read it.
+# The patched copy is made first, since both halves read it. The ECO's bench,
+# mutants and coverage run in CI; its layout would take CI past 30 minutes,
+# so make signoff builds and checks it.
 ci: eco-source
 	$(MAKE) -j 2 ci-function ci-layout SIGNOFF_JOBS=$(CI_FUNCTION_JOBS)
 
 ci-layout:
 	$(MAKE) -j 1 check-layers-fail check-layers views check-supply-pins-fail check-abstract \
 	  check-abstract-fail check-view-sdc check-view-sdc-fail ci-gate ci-gate-fail early-placed \
-	  check-floorplan check-floorplan-fail check-hold-cells check-hold-cells-fail equiv-final \
-	  eco-ci-gate eco-check-except eco-check-except-fail eco-equiv
+	  check-floorplan check-floorplan-fail check-hold-cells check-hold-cells-fail equiv-final
 
-# The frozen design and its ECO are signed off one after the other, each with
-# its own configuration and record; a failure of the first still lets the
-# second run.
+# The frozen design and its ECO are signed off side by side, each with its
+# own configuration and record, since most of a run is the one-core timing
+# audit of each mode. ECO_SIGNOFF_FLAGS lets the ECO write its record alone,
+# so that the two runs never write the record file together.
+ECO_SIGNOFF_FLAGS ?= $(SIGNOFF_FLAGS)
+
 signoff: views $(OWN_CHECKS) eco-views $(ECO_OWN_CHECKS)
+	mkdir -p $(SIGNOFF_DIR)
 	@status=0; \
-	signoff run $(SIGNOFF_TOML) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)/$(DESIGN) || status=1; \
-	signoff run $(ECO_TOML) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)/$(DESIGN)-eco || status=1; \
+	signoff run $(SIGNOFF_TOML) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)/$(DESIGN) \
+	  > $(SIGNOFF_DIR)/$(DESIGN).log 2>&1 & frozen=$$!; \
+	signoff run $(ECO_TOML) -j $(SIGNOFF_JOBS) $(ECO_SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)/$(DESIGN)-eco \
+	  > $(SIGNOFF_DIR)/$(DESIGN)-eco.log 2>&1 & eco=$$!; \
+	wait $$frozen || status=1; \
+	wait $$eco || status=1; \
+	cat $(SIGNOFF_DIR)/$(DESIGN).log $(SIGNOFF_DIR)/$(DESIGN)-eco.log; \
 	exit $$status
 
 ci-flow: check-layers-fail check-layers synth equiv early

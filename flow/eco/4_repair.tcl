@@ -104,6 +104,26 @@ if {[misses]} {
     incr isolated
   }
   puts "eco repair: $isolated nets read by the cones behind buffers"
+
+  # Repair may buffer only nets that reach a new cell. A start net whose
+  # slack moved with its neighbours' new wires keeps its own margin.
+  set held_nets {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [$net isDoNotTouch]} {
+      continue
+    }
+    set reaches_new 0
+    foreach iterm [$net getITerms] {
+      if {![dict exists $start [[$iterm getInst] getName]] || [dict exists $is_new [[$iterm getInst] getName]]} {
+        set reaches_new 1
+        break
+      }
+    }
+    if {!$reaches_new} {
+      $net setDoNotTouch 1
+      lappend held_nets $net
+    }
+  }
   estimate_parasitics -global_routing
 
   unset_case_analysis [get_ports scan_en]
@@ -112,6 +132,9 @@ if {[misses]} {
   repair_timing -setup_margin $ECO_SETUP_SLACK_MARGIN -hold_margin $ECO_HOLD_SLACK_MARGIN {*}$HOLD_REPAIR_OPTIONS
   foreach inst $held {
     $inst setDoNotTouch 0
+  }
+  foreach net $held_nets {
+    $net setDoNotTouch 0
   }
 
   detailed_placement
