@@ -36,6 +36,7 @@ Run   Commit    Stage    WNS (ps)   TNS (ps)   Hold (ps)   Overflow   DRC   Area
 11    598dcc8   finish   +18.9      0          +15.0       0          0     12,451       11_release_1_1.rst
 12    598dcc8   finish   +18.9      0          +15.0       0          0     12,451       Release 1.1 note
 13    172639b   finish   +18.9      0          +15.0       0          0     12,451       Release 1.1 note
+14    b620a24   ECO      +15.9      0          +13.5       0          0     12,470       14_eco_debug_masks.rst
 ====  ========  =======  =========  =========  ==========  =========  ====  ===========  ============================
 
 Run 1 ran the flow scripts by hand on the netlist of commit 91cba89, before
@@ -62,3 +63,7 @@ release 1.1"). Run 13 is
 ``make signoff`` on a clean checkout of commit 172639b, which carries
 release 1.1's record: SIGNOFF PASS with 29 checks passed, the record
 compared (20 of 20 items).
+
+Run 14 is the functional ECO of release 1.2 on release 1.1's routed
+database, the crack mask read of array 3, with its four trials. Its stage
+is the ECO's finish, and its figures are the flow's on the ECO database.
