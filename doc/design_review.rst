@@ -315,21 +315,21 @@ follows.
        fell without an acknowledge and takes the next command afterwards.
        The rule was missing from the interface specification and is now in
        its section 9.2.
-     - ECO bench, fabric reset during a held mask read
+     - ECO bench, ``mask_fabric_reset``
    * - E2
      - The fill rule of the first draft promised a 0 after a fill, but a
        window accepted by the fill's last beat can still train the head way
        after the clear, and a dropped fill clears nothing.
      - High
      - Interface 8.6 states both exceptions.
-     - ECO bench, fill clear test
+     - ECO bench, ``mask_fill``
    * - E3
      - After a core reset the first read need not return 0 (a window can
        train first), and a reset that follows the acknowledge ends the read
        with done, not error.
      - Medium
      - Interface 8.6 and section 10 give both outcomes.
-     - ECO bench, core reset test
+     - ECO bench, ``mask_core_reset``
    * - E4
      - Outcomes not stated or not visible at the ports: training by a
        flushed window, the order of a ``PRED_RESET`` written while busy, the
@@ -337,21 +337,22 @@ follows.
      - Medium
      - The first two are free in 8.6, the word is gone, and section 9.1
        says that both resets follow a shift and a pending read is lost.
-     - ECO bench; scan shift simulation
+     - ECO bench, ``mask_traffic`` and ``mask_pred_reset``; scan shift
+       simulation of the ECO database
    * - E5
      - The tests after a fill clear, ``PRED_RESET`` and a core reset would
        pass on release 1.1, where array 3 reads 0.
      - Medium
      - Each test reads a non-zero mask before the clear, so that it fails
        on release 1.1's RTL.
-     - ECO bench on release 1.1's RTL
+     - ``make eco-bench-1.1``
    * - E6
      - The 1,000-cell cap had no estimate, and the cone rule rebuilds the
        debug word multiplexer's low byte.
      - Medium
      - The import reports its cells and stops above 1,000. The cones take
        278 cells and sweep 145.
-     - ECO run, stage e1
+     - Run 14, stage e1
    * - E7
      - Wording: the index may hold the set already, and stage 3's mask
        register was not named. The 90 ps figure rests on the flow's
@@ -359,7 +360,7 @@ follows.
      - Low
      - Reworded in the plan and the design specification. The sign-off
        timing reports give the lookup's mask path and the new paths.
-     - ECO sign-off run
+     - Release 1.2's sign-off, slack
    * - E8
      - Found while writing the ECO's tests from the specifications: the
        design specification (2.2, 6.4) raised the hold below 16 free

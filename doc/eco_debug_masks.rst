@@ -81,23 +81,35 @@ paths into the stage-3 clock gate and ``dbg_data_q[7:0]``.
 ========
 
 The ECO is a sequence of scripted stages on a copy of release 1.1's routed
-database, each of which saves its database.
+database, each of which saves its database (``make eco-layout``, scripts
+in ``flow/eco``).
 
 =======  =====================================================================
 Stage    Action
 =======  =====================================================================
-e1       Synthesize the patched copy. Take the fan-in cone of each changed
-         state element from the new netlist, stopping at registers, clock
-         gates, macros, ports, and nets that feed an unchanged register
-         directly (their function is unchanged). Create the cone's cells in
-         the database, rewire the changed pins, and sweep the gates that
-         drive nothing any more
-e2       Remove the filler cells, place the new cells near their pins with
-         every start cell locked, and legalize
-e3       Route the changed nets incrementally
-e4       Extract, and repair setup, hold, slew and capacitance where needed
-e5       Fill, write the netlist, parasitics and GDS
+Synth    Synthesize the patched copy (``make eco-synth``), and take the fan-in
+         cone of each changed state element from the new netlist
+         (``scripts/eco_cones.py``). A cone stops at registers, clock gates,
+         macros, ports, and nets that feed an unchanged register's data input
+         directly, whose function is unchanged
+e1       Create the cones' cells in the database, move the changed pins onto
+         them, and sweep the gates that drive nothing any more
+e2       Remove the filler cells, place each new cell at the mean place of
+         its nets' pins, lock every start cell, and legalize
+e3       Clear the wires of the touched nets and route them again; every
+         other sound wire stays
+e4       Extract and repair with every start cell locked and held as it is.
+         New loads on a net whose driver has less than 30 ps of setup slack
+         go behind a buffer of their own, and repair may buffer only nets
+         that reach a new cell
+Finish   The flow's own finish stage: fill, netlist, parasitics and GDS
 =======  =====================================================================
+
+The views of release 1.2 are built from the ECO's database by
+``make eco-views``, and its own checks (scan shift, SLVT share, the abstract
+and view-SDC checks, equivalence with the patched RTL, the four-state reset
+runs, and the new tests on release 1.1's RTL) by the targets that
+``make signoff`` runs.
 
 5 Sign-off
 ==========
@@ -111,12 +123,16 @@ Equivalence is checked against the resynthesized patched RTL.
 
 The ECO's targets are goals in that configuration, as follows.
 
-=============================  ==============  ===============================
-Figure                         Target          Release 1.1
-=============================  ==============  ===============================
-Start cells moved              0               Not applicable
-Cells added                    At most 1,000   Not applicable
-Setup slack, both modes        +15 ps          +20.9 ps
-Hold slack, both modes         +8 ps           +10.6 ps
-Power                          129.9 mW        129.68 mW
-=============================  ==============  ===============================
+=============================  ==============  ==============  ==============
+Figure                         Target          Release 1.1     ECO, run 14
+=============================  ==============  ==============  ==============
+Start cells moved              0               Not applicable  0
+Cells added                    At most 1,000   Not applicable  339
+Setup slack, both modes        +15 ps          +20.9 ps        +19.0 ps
+Hold slack, both modes         +8 ps           +10.6 ps        +9.9 ps
+Power                          129.9 mW        129.68 mW       129.78 mW
+=============================  ==============  ==============  ==============
+
+The ECO's figures are those of run 14's last trial ("Run 14: functional
+ECO of the crack mask read"), which the release's clean-checkout run
+rebuilt.

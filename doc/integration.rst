@@ -15,11 +15,15 @@ processor. The function of each port is given in "Macro-op cache: interface
 specification", and the design behind it in "Macro-op cache: design
 specification".
 
-These notes describe release 1.1 (commit 598dcc8). Its measured figures
-come from run 11, ``make signoff`` on a clean checkout of that commit, where
-the release changed them: the clock arrivals (section 3), the scan chains
-(section 5), the power and drop (section 6) and the open items (section
-10). The outline, pins, port budgets, grid and placement are those of
+These notes describe release 1.2, the functional ECO of release 1.1
+(commit 598dcc8) that lets a debug read return the predictor's crack masks
+(section 11). Release 1.2 keeps release 1.1's pins, outline, grid, clock
+tree, scan chains and every start cell in place, so the figures of release
+1.1 below stand for it, except the timing and power of section 11. Release
+1.1's measured figures come from run 11, ``make signoff`` on a clean
+checkout of that commit, where the release changed them: the clock arrivals
+(section 3), the scan chains (section 5), the power and drop (section 6)
+and the open items (section 10). The outline, pins, port budgets, grid and placement are those of
 release 1.0, whose floorplan and placed DEFs run 11 rebuilt byte for byte,
 and their figures come from run 6, the sign-off run on release 1.0's
 layout ("Macro-op cache: layout runs"). Figures that rest on the SRAM
@@ -503,7 +507,9 @@ with the core's actual feed is not yet measured.
 ================
 
 ``make views`` builds every view of the routed block into one folder,
-``build/views``. It checks the GDS and LEF there for shapes on M8, M9, V7 and
+``build/views``. The views of release 1.2 come from the ECO's database
+and are built by ``make eco-views`` into ``build/eco/views``, with the same
+files and checks. It checks the GDS and LEF there for shapes on M8, M9, V7 and
 V8, and the LEF for ``VDD`` and ``VSS`` pins on the M7 straps. The folder
 holds the files below.
 
@@ -566,6 +572,10 @@ func     core_clk  ``u_window_lookup.masks_table.gen_set[58].gen_way[6].mask_q[6
 shift    core_clk  ``u_uop_dispatch.u_queue.read_rows[2]$_SDFF_PP0_/CLK``
 both     ahb_clk   ``u_xing_fabric.u_acknowledge_sync.stage1_q$_DFF_P_/CLK``
 =======  ========  ================================================================================
+
+In release 1.2 the functional mode's ``core_clk`` pin is
+``u_uop_dispatch.u_queue.g_bank[0].u_bank.g_entry[4].u_entry.uop[97]$_DFF_P_/CLK``,
+the register now nearest the mean arrival; the other pins are as above.
 
 ``make check-view-sdc`` reads both SDCs in an OpenSTA session in which
 every ``source`` command fails, so that the helper is out of reach, and
@@ -838,7 +848,38 @@ of the block are as follows.
        unspecified
      - Run 11, mutants
    * - Test time
-     - Closed. ``make ci`` took 1,111 s from a clean clone of commit
-       2379caa with an empty HOME, with the bench, mutants and coverage
-       beside the layout
+     - Closed. ``make ci`` took 1,157 s from a clean clone of commit
+       e7ca242 with an empty HOME, with the bench, mutants and coverage of
+       the frozen design and of the ECO's patched copy beside the layout.
+       The ECO's layout is left to ``make signoff``
      - CI run on this machine
+
+11 Release 1.2: crack mask read
+===============================
+
+Release 1.2 adds one function at the AHB-Lite port. A debug read of array 3
+returns the crack mask of the set and way that ``DBG_ADDR`` names in
+``DBG_DATA[7:0]``, where release 1.1 returned 0 ("Macro-op cache:
+interface specification", sections 8.2, 8.6 and 10). Like every debug
+read, a mask read stops admission for a few cycles, with ``fetch_ready``
+low, so software reads masks only while debugging. No port, pin or
+register address changes.
+
+The change was made as a functional ECO on release 1.1's routed database
+("Macro-op cache: functional ECO for the crack mask debug read"). It adds
+339 cells, removes 145, and moves no start cell. The sign-off figures that
+the ECO changed are as follows.
+
+===========================  ==============  ==============
+Figure                       Release 1.1     Release 1.2
+===========================  ==============  ==============
+Setup slack, func SS         +20.9 ps        +19.0 ps
+Hold slack, FF, both modes   +10.6 ps        +9.9 ps
+Power, TT with the workload  129.68 mW       129.78 mW
+Hold-repair cells            3,566           3,567
+===========================  ==============  ==============
+
+The worst setup path of release 1.2 runs from ``fetch_vaddr[7]`` to the
+address of the tag macro of way 1, a release 1.1 path whose input net now
+also feeds the new logic. The figures come from run 14 ("Run 14:
+functional ECO of the crack mask read").

@@ -93,7 +93,11 @@ serve the change.
 
 Trial d, the released form, lets repair buffer only nets that reach a new
 cell, and isolates loads only behind drivers with less than 30 ps of setup
-slack. Repair then added 62 cells, 58 of them isolation buffers. The flow
+slack. The stage put 58 isolation buffers in and added 4 more cells, and
+repair's buffering then replaced 35 of those buffers and one of the cone's
+own. The 339 cells added are 277 cone cells, 23 isolation buffers and 39
+buffers of repair (35 on the cones' nets, 3 for slew and one for hold). The
+flow
 read +15.9 ps of setup, on a start path from ``fetch_vaddr[7]`` to a tag
 macro's address, which now drives one more load, and +13.5 ps of hold.
 

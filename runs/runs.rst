@@ -37,6 +37,8 @@ Run   Commit    Stage    WNS (ps)   TNS (ps)   Hold (ps)   Overflow   DRC   Area
 12    598dcc8   finish   +18.9      0          +15.0       0          0     12,451       Release 1.1 note
 13    172639b   finish   +18.9      0          +15.0       0          0     12,451       Release 1.1 note
 14    b620a24   ECO      +15.9      0          +13.5       0          0     12,470       14_eco_debug_masks.rst
+15    b620a24   ECO      +15.9      0          +13.5       0          0     12,470       Release 1.2 note
+16    b620a24   ECO      +15.9      0          +13.5       0          0     12,470       Release 1.2 note
 ====  ========  =======  =========  =========  ==========  =========  ====  ===========  ============================
 
 Run 1 ran the flow scripts by hand on the netlist of commit 91cba89, before
@@ -67,3 +69,11 @@ compared (20 of 20 items).
 Run 14 is the functional ECO of release 1.2 on release 1.1's routed
 database, the crack mask read of array 3, with its four trials. Its stage
 is the ECO's finish, and its figures are the flow's on the ECO database.
+Run 15 is ``make signoff THREADS=8 SIGNOFF_JOBS=7
+ECO_SIGNOFF_FLAGS=--record`` on a clean checkout of commit b620a24, which
+rebuilt release 1.1's database and run 14's ECO database byte for byte,
+and signed off both: SIGNOFF PASS for ``macro_op_cache`` (29 passed, its
+record compared) and for ``macro_op_cache-eco`` (29 passed, its record
+written). Run 16 is release 1.2: ``signoff run
+signoff/macro_op_cache_eco.toml --release`` on the build that run 15 left
+("Macro-op cache: release 1.2").

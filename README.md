@@ -11,61 +11,83 @@ two register stages, and has an AHB-Lite port for configuration and debug
 reads. The block is flat, on ASAP7 with the seven-layer stack (M1 to M7),
 at 1.10 GHz.
 
-![Routed layout, run 11](runs/layout_routed.png)
+![Routed layout of release 1.2, run 15](runs/layout_routed.png)
 
 ## Status
 
-**Signed off, release 1.1.** Release 1.1 is commit 598dcc8. On a clean
-checkout of it, from an empty build folder, `make signoff
-SIGNOFF_FLAGS=--record` (run 11) built the layout, passed the project's own
-checks and ended with
+**Signed off, release 1.2: the crack mask read, made as a functional ECO
+on release 1.1's routed database.** A debug read of array 3 now returns the
+slot-count predictor's crack mask of a set and way ("Macro-op cache:
+interface specification", sections 8.2 and 8.6). The change is a set of
+patches in `eco/` that make applies to a copy of the sources; the frozen
+design's RTL, testbench and scripts are release 1.1's, and `make` still
+builds release 1.1's database from them. The ECO imports the changed
+registers' fan-in cones into a copy of that database, adds 339 cells,
+removes 145 dead ones and moves no start cell ("Macro-op cache: functional
+ECO for the crack mask debug read", "Run 14: functional ECO of the crack
+mask read"). It has its own sign-off configuration,
+[signoff/macro_op_cache_eco.toml](signoff/macro_op_cache_eco.toml), with a
+`[frozen]` table against release 1.1's routed database and the ECO's
+goals.
 
-    SIGNOFF PASS macro_op_cache: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
-
-and wrote the sign-off figures to [runs/signoff.csv](runs/signoff.csv),
-committed after the release in commit 9453afc. On the build that it left,
-`signoff run signoff/macro_op_cache.toml --release` (run 12) ended with
+Release 1.2 is commit b620a24. On a clean checkout of it, from an empty
+build folder, `make signoff ECO_SIGNOFF_FLAGS=--record` (run 15) rebuilt
+release 1.1's database byte for byte, built the ECO on it, passed the
+project's own checks and signed off both configurations:
 
     SIGNOFF PASS macro_op_cache: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS macro_op_cache-eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
 
-The release note ("Macro-op cache: release 1.1") gives both runs, the
-views' manifest and what changed against release 1.0. Release 1.1 reorders
-the scan chains along the clock tree after clock tree synthesis, which cut
-the hold-repair cells from 17,453 to 3,566 ("Run 10: scan chains by clock
-tree and the hold-repair cells"), and its hand-off SDCs name their
-reference registers, so that they can be read without the sign-off
-command.
+The ECO's figure record was committed in f849bce. On the build that run
+15 left, `signoff run signoff/macro_op_cache_eco.toml --release` (run 16)
+ended with
 
-Every figure below comes from run 11 unless the row says otherwise. What
-stays open is listed under "Open items".
+    SIGNOFF PASS macro_op_cache-eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+The release note ("Macro-op cache: release 1.2") gives the runs, the
+views' manifest and the figures against release 1.1.
+
+**Release 1.1** (commit 598dcc8) is signed off: `make signoff` on a clean
+checkout (run 13) ended with `SIGNOFF PASS macro_op_cache: 29 passed`. It
+reorders the scan chains along the clock tree after clock tree synthesis,
+which cut the hold-repair cells from 17,453 to 3,566 ("Run 10: scan chains
+by clock tree and the hold-repair cells").
+
+Every figure below comes from release 1.2's ECO database (run 14) where
+the ECO changed it, and from run 11 on release 1.1 otherwise. What stays
+open is listed under "Open items".
 
 ## Targets and results
 
 The targets are those of the specification and its locked limits
 (signoff/macro_op_cache.limits.toml).
 
-| Target | Specification | Measured (run 11) | Source |
+| Target | Specification | Measured | Source |
 |---|---|---|---|
-| Core clock | 1.10 GHz (909 ps), setup and hold met at SS and FF with 5% OCV, 30/8 ps uncertainty | setup +20.9 ps (func, SS), hold +10.6 ps (FF, both modes) | sign-off, slack |
-| Fabric clock | 400 MHz (2.5 ns), 75/8 ps uncertainty | met in both modes | sign-off, slack |
-| Scan shift | 100 MHz on both clocks | met, worst +494 ps (a bounded crossing) | sign-off, slack (mode shift) |
-| Port budgets | fetch in 410 / out 455 ps, fill in 365, flush 500, rename out 455, pass-through 365, AHB 1.0 ns | met; port registers within 29.5 ps of the mean arrival (bar 45 ps) | sign-off, sdc, clocks and slack |
-| Clock tree | clock-pin slew at most 60 ps | 30.7 ps; skew 40.5 ps | sign-off, clocks |
-| SLVT share | at most 35% of instances | 1.9% (1,344 of 71,819 instances) | `scripts/check_vt_share.py` |
+| Core clock | 1.10 GHz (909 ps), setup and hold met at SS and FF with 5% OCV, 30/8 ps uncertainty | setup +19.0 ps (func, SS), hold +9.9 ps (FF, both modes); release 1.1 +20.9 / +10.6 ps | sign-off, slack (run 15) |
+| Fabric clock | 400 MHz (2.5 ns), 75/8 ps uncertainty | met in both modes | sign-off, slack (run 15) |
+| Scan shift | 100 MHz on both clocks | met, worst +494 ps (a bounded crossing) | sign-off, slack (run 15, mode shift) |
+| Port budgets | fetch in 410 / out 455 ps, fill in 365, flush 500, rename out 455, pass-through 365, AHB 1.0 ns | met; port registers within 29.3 ps of the mean arrival (bar 45 ps) | sign-off, sdc, clocks and slack (run 15) |
+| Clock tree | clock-pin slew at most 60 ps | 30.7 ps; skew 41.0 ps | sign-off, clocks (run 15) |
+| SLVT share | at most 35% of instances | 2.1% (1,493 of 71,989 instances) | `scripts/check_vt_share.py` (run 15) |
 | Outline | die at most 45,800 um2, core 1.29 to 1.31 north-south over east-west, 56% starting utilization | die 187.272 x 242.190 um (45,355 um2), core aspect 1.3002, 56.0% at the floorplan, 60.0% routed | sign-off, goals; `scripts/check_utilization.py` |
-| Layers | M1 to M7 only; no shape on M8, M9, V7, V8 in GDS and LEF | none in the DEF, GDS and LEF | `flow/check_layers.py` |
+| Layers | M1 to M7 only; no shape on M8, M9, V7, V8 in GDS and LEF | none in the ECO database's DEF, GDS and LEF | `flow/check_layers.py` (run 15) |
 | Strap share | M7 at most 25%, M6 at most 15% of tracks | M7 11.7%, M6 14.0% | floorplan stage |
-| Static IR drop | 3% per rail | 1.63% (11.4 mV) on VDD, as in 1.0 | sign-off, ir |
-| Instances | about 85,000 planned, corrected to about 72,000 | 71,795 placed cells and 24 macros (55,638 synthesized) | sign-off, size and placement |
+| Static IR drop | 3% per rail | 1.63% (11.4 mV) on VDD, as in 1.0 and 1.1 | sign-off, ir (run 15) |
+| Instances | about 85,000 planned, corrected to about 72,000 | 71,989 placed cells and 24 macros (57,667 synthesized from the patched copy) | sign-off, size and placement (run 15) |
 | Hit windows per cycle | 1.0 | 1.0 | bench workload, FIGURE hit_window_rate |
 | Micro-ops per lane per cycle | 1.0 | 1.0 | bench workload, FIGURE uop_rate_per_lane |
 | Hit latency | at most 8 cycles | largest 6 in the workload | bench workload |
-| Verification | coverage 90%, mutants 26/30 and 14/20 | lines 99.8%, branches 99.6%, mutants 29/30 and 20/20 | sign-off, coverage and mutants |
-| Router violations, LVS, DRC | none | none; DRC on 95 of 475 windows | sign-off, routing, lvs, drc |
-| Power | not above release 1.0's 129.9 mW | 129.7 mW at the typical corner with the workload's activity | sign-off, power |
-| Hold-repair cells | at most 3,000 ending at scan inputs and 6,000 in all | 950 and 3,566 (17,453 in 1.0) | `make check-hold-cells` |
-| Cell area | at most 12,700 um2 | 12,287 um2 (13,176 in 1.0) | sign-off, placement |
-| CI time | under 30 minutes | 1,111 s from a clean clone of 2379caa with an empty HOME | `.ci/run` |
+| Verification | coverage 90%, mutants 26/30 and 14/20 | patched copy: lines 99.8%, branches 99.6%, mutants 29/30 and 20/20 | sign-off, coverage and mutants (run 15) |
+| Router violations, LVS, DRC | none | none; DRC on 95 of 475 windows | sign-off, routing, lvs, drc (run 15) |
+| Power | not above 129.9 mW | 129.78 mW at the typical corner with the workload's activity (129.68 in 1.1) | sign-off, power (run 15) |
+| Hold-repair cells | at most 3,000 ending at scan inputs and 6,000 in all | 950 and 3,567 (17,453 in 1.0) | `scripts/hold_cells.py` on the ECO database |
+| Cell area | at most 12,700 um2 | 12,306 um2 (12,287 in 1.1, 13,176 in 1.0) | sign-off, placement (run 15) |
+| ECO: start cells moved | 0 | 0 | sign-off, frozen (run 15) |
+| ECO: cells added | at most 1,000, each serving the change | 339 (277 of the 278 imported cone cells, 23 isolation buffers, 39 buffers from repair); 145 dead cells removed | sign-off, frozen; run 14 |
+| ECO: setup and hold | at least +15 ps and +8 ps in both modes | +19.0 ps and +9.9 ps | sign-off, goals (run 15) |
+| ECO: power | not above 129.9 mW | 129.78 mW | sign-off, goals (run 15) |
+| CI time | under 30 minutes | 1,157 s from a clean clone of e7ca242 with an empty HOME, the ECO's bench, mutants and coverage included, while two sign-off runs shared the machine | `.ci/run` |
 
 ## Releases
 
@@ -74,11 +96,15 @@ checkout of its commit, with `build/` empty or a link to an empty folder:
 
 | Release | Commit | Rebuild and sign-off | Note |
 |---|---|---|---|
+| 1.2 | b620a24 | `make signoff`, which builds release 1.1's database, the ECO on it and both views, and signs off both configurations; then `signoff run signoff/macro_op_cache_eco.toml --release` | "Macro-op cache: release 1.2" |
 | 1.1 | 598dcc8 | `make signoff SIGNOFF_FLAGS=--record`, since its checkout carries release 1.0's figure record; from commit 9453afc on, which adds release 1.1's record, `make signoff`, which compares against it (run 13, on a clean checkout of 172639b: `SIGNOFF PASS macro_op_cache: 29 passed`) | "Macro-op cache: release 1.1" |
 | 1.0 | 2fb55d3 | `make signoff` | "Macro-op cache: release 1.0" |
 
 A checkout of 2fb55d3 builds release 1.0 as it was signed off, with its
-placement-ordered scan chains and its own record.
+placement-ordered scan chains and its own record. Release 1.1's database is
+what `make layout` builds at every later commit too, since its RTL and
+scripts stay as they were; release 1.2 is that database with the ECO of
+`make eco-layout` on it.
 
 ## Tools
 
@@ -86,8 +112,8 @@ The project needs the `signoff` command (the sign-off command; only its
 verdict SIGNOFF PASS signs the block off), the synthesis, place-and-route,
 simulation and equivalence tools listed with their versions in
 [tools/README.rst](tools/README.rst), and OpenROAD (pictures), OpenSTA
-(hand-off SDCs), KLayout (GDS merge), Verilator and Python 3 with the
-klayout module (`$PYTHON_EXE`). The
+(hand-off SDCs), KLayout (GDS merge), Verilator, `patch` (the ECO's
+patches) and Python 3 with the klayout module (`$PYTHON_EXE`). The
 ASAP7 platform is read from `$FLOW_HOME/platforms/asap7`; the seven-layer
 technology is built from it into `build/tech` by `flow/make_tech.py`. Besides
 M8, M9, V7 and V8, that script also leaves V9 and Pad out of the technology
@@ -98,7 +124,7 @@ cut layer without vias; no GDS layer or deck changes.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command (`.ci/run`): the bench, mutants and coverage through the sign-off command, beside the flow through finish at 8 threads; then the hand-off views, the layer, supply-pin, floorplan, timing-abstract, view-SDC and hold-cell checks with their failing cases, the routed-database gate, the early sign-off on the placed DEF, and equivalence of the final netlist with the RTL |
+| `make ci` | The test command (`.ci/run`): the bench, mutants and coverage through the sign-off command, for the frozen design and then for the ECO's patched copy, beside the flow through finish at 8 threads; then the hand-off views, the layer, supply-pin, floorplan, timing-abstract, view-SDC and hold-cell checks with their failing cases, the routed-database gate, the early sign-off on the placed DEF, and equivalence of the final netlist with the RTL. The ECO's layout is left to `make signoff`, since it would take CI past 30 minutes |
 | `make test` | The bench through the sign-off command (about 2 minutes) |
 | `make synth`, `make layout` | Synthesis, and floorplan to finish |
 | `make views` | Every hand-off view in `build/views` (merged GDS, abstract LEF, Liberty and SPEF per corner, routed netlist, SDC per mode) with `manifest.txt` giving each file's size, SHA-256 and the commit that built it |
@@ -107,12 +133,17 @@ cut layer without vias; no GDS layer or deck changes.
 | `make check-hold-cells` | Hold-repair cells by first sink (scan input, data input, SRAM pin, other logic), their area and, with `HOLD_POWER` naming a sign-off power table of the same layout, their power; fails over 3,000 at scan inputs or 6,000 in all |
 | `make hold-paths`, `make sram-margins` | Reports: the worst hold path, the mode that needs it and its cause behind every hold string; setup and hold at every SRAM input and what a later SRAM clock would trade |
 | `make xcheck`, `make xcheck-fail` | Four-state runs of the bench around each reset, and the same runs on a copy of the RTL that lost one reset, which must fail |
-| `make signoff` | Everything from a clean checkout to GDS, the project's own checks with their failing cases, then the whole sign-off command (`SIGNOFF_JOBS` cores, 8 by default; `SIGNOFF_FLAGS=--record` rewrites `runs/signoff.csv`) |
-| `signoff run signoff/macro_op_cache.toml --release` | The release bars, on the build that `make signoff` left |
+| `make signoff` | Everything from a clean checkout to GDS, the ECO included, the project's own checks with their failing cases, then the whole sign-off command on the frozen design and on the ECO side by side (`SIGNOFF_JOBS` cores each, 8 by default; `SIGNOFF_FLAGS=--record` rewrites `runs/signoff.csv`, `ECO_SIGNOFF_FLAGS` sets the ECO's flags alone) |
+| `make eco-layout`, `make eco-views` | The ECO: the patches of `eco/` applied to a copy in `build/eco/src`, its synthesis, the changed registers' cones into a copy of release 1.1's routed database, placement with every start cell locked, routing of the changed nets, repair and the flow's finish; then the views of release 1.2 in `build/eco/views` |
+| `make eco-bench-1.1` | The ECO bench's six new tests on release 1.1's RTL, each of which must end in BENCH FAIL |
+| `make eco-signoff` | The ECO's own checks and its sign-off (`signoff/macro_op_cache_eco.toml`) alone |
+| `signoff run signoff/macro_op_cache.toml --release`, `signoff run signoff/macro_op_cache_eco.toml --release` | The release bars, on the build that `make signoff` left |
 
-A whole `make signoff` takes about 100 minutes on this machine's 15 cores,
-of which the sign-off command's port-by-port timing audit takes about 70
-on one core per mode. `build/` may be a link to a folder elsewhere; a clean
+A whole `make signoff` took 113 minutes on this machine's 15 cores in run
+15, the ECO and both sign-off runs included, of which the sign-off
+command's port-by-port timing audit takes about 70 on one core per mode and
+configuration. The two sign-off runs together peaked at about 44 GB of the
+48 GB. `build/` may be a link to a folder elsewhere; a clean
 checkout builds into a new folder. A stage is redone when the content of
 its inputs changes.
 
@@ -121,21 +152,25 @@ its inputs changes.
 | Folder | Contents |
 |---|---|
 | `rtl/` | The RTL, one module per file; SRAMs, clock gates and synchronizers behind wrappers |
+| `eco/` | Release 1.2's patches of the RTL, testbench and reference model, and the list of the state elements that they change |
 | `sim/models/` | Behavioural models of the three SRAM sizes and of the clock-gate cell |
 | `tb/` | Self-checking testbench and SystemVerilog reference model |
 | `constraints/` | SDC of the functional and scan-shift modes |
-| `flow/` | Technology build, floorplan, grid, scan stitching and reordering, placement, clock tree, routing, ECO and finishing stages, the hand-off SDC writer, and their checks |
+| `flow/` | Technology build, floorplan, grid, scan stitching and reordering, placement, clock tree, routing, ECO and finishing stages, the hand-off SDC writer, and their checks; `flow/eco` holds the functional ECO's stages |
 | `tools/` | Everything that names a tool: commands, synthesis script, layout hooks, equivalence job, log excerpts |
 | `scripts/`, `tests/` | Own checks (SLVT share, utilization, scan shift simulation, four-state reset runs, hold-cell count, views manifest), the SRAM-margin report, and the checks' failing inputs |
-| `signoff/` | Sign-off configuration, locked limits and the list of open items |
+| `signoff/` | Sign-off configurations of the frozen design and of its ECO, the block's shared part, locked limits and the list of open items |
 | `doc/` | Design specification, interface specification, design review, integration notes, release note |
 | `runs/` | Run table, run records, sign-off figures and the layout picture |
 
 ## Open items
 
-The block is signed off; what stays open or unchecked is listed here, and
-the one row that the project keeps open is in
-[signoff/pending](signoff/pending).
+Release 1.2 is signed off; what stays open or unchecked is listed here,
+and the one row that the project keeps open is in
+[signoff/pending](signoff/pending). The ECO keeps release 1.1's open items,
+and the base-layout improvements named in run 10 (single-fanout buffers
+ahead of clock gates, matching the two extractions) change the frozen
+database, so they are not part of it.
 
 - The four-state reset runs (`make xcheck`) fail on a copy of the RTL
   without the reset of `error_second_q` (`make xcheck-fail`), but they
@@ -159,15 +194,16 @@ the one row that the project keeps open is in
   straps from its bumps or along its own M7 grid; fed from their ends
   only, a hand estimate gives about 240 mV ("Macro-op cache: integration
   notes", section 6.1).
-- DRC ran on 95 of the die's 475 windows, and 67,344 markers in 12 rules
-  that stock blocks also break were not judged.
+- DRC ran on 95 of the die's 475 windows, and 68,395 markers in 12 rules
+  that stock blocks also break were not judged (run 15, ECO database).
 - The hand-off Liberty views are written for the slow and fast corners
   only. The hand-off SDCs name their reference registers and no longer
   read the sign-off command's helper.
-- The hold margin is +10.6 ps at FF in both modes, at the write data of a
+- The hold margin is +9.9 ps at FF in both modes, at the write data of a
   data macro, against the 50 ps hold that the fakeram views ask at every
-  pin; the setup margin is +20.9 ps at SS.
-- Of the 3,566 hold-repair cells, 1,618 end at flop data inputs. 750 of
+  pin; the setup margin is +19.0 ps at SS (run 15, ECO database; +10.6 and
+  +20.9 ps in release 1.1).
+- Of release 1.1's 3,566 hold-repair cells (3,567 with the ECO), 1,618 end at flop data inputs. 750 of
   them come from the port minimum budgets (input delay 0 at the mean
   arrival, with the packer's fill registers clocked about 30 ps later) and
   868 from skew between clock-gate branches of 10 to 30 ps at FF, mostly in
@@ -176,6 +212,15 @@ the one row that the project keeps open is in
   gates saved 227 cells in a trial after the release run had started, and
   is not in release 1.1 ("Run 10: scan chains by clock tree and the
   hold-repair cells", section 5).
+- The ECO's setup margin, +19.0 ps, is on a release 1.1 path from
+  `fetch_vaddr[7]` to a tag macro's address, whose input net also feeds the
+  new logic. The import taps a port behind its buffers, and the repair
+  isolates the new loads only behind drivers with less than 30 ps of
+  slack ("Run 14: functional ECO of the crack mask read", section 5).
+- The ECO's layout is not in CI, which would then pass 30 minutes; `make
+  signoff` builds it and runs its own checks and sign-off.
+- The ECO's repair stage repeats the flow's ECO procedures for timing and
+  changed wires, because the frozen design's scripts stay as they are.
 - The reordered scan links are twice as long as the placement-ordered ones
   (70 mm against 37 mm), which adds 0.24 mW to the registers and half
   again as many gcell edges over their adjusted capacity in global
@@ -195,7 +240,14 @@ routed ECO keeps 15 ps of hold in hand, and about 850 hold cells buy that
 margin only. On run 11's layout the flow's extraction gives 212 pF of net
 capacitance in all against the sign-off's 191 pF, and a net's capacitance
 is 18% lower in the sign-off's on the median, which makes the flow's data
-paths slower; matching the two extractions is the next step. The first layout with reordered
+paths slower; matching the two extractions is the next step. The ECO's bench fixes three false
+alarms of release 1.1's bench (a `PRED_RESET` merged with a clear under way
+that reads 0 early, a flush right after a fill's last beat, and an AHB read
+cut by a core reset); they stay in the frozen bench, which only the ECO's
+patches change. A training that lands after a fill's clear of its head way,
+which the interface specification allows, was not produced in sweeps from
+3 cycles before to 8 after the fill's last beat, so the bench accepts it
+without having seen it. The first layout with reordered
 chains moved a functional inverter at four chains' ends; the sign-off's
 gate-level workload run found it before any release, and the reorder now
 takes each chain's end from its port ("Run 10: scan chains by clock tree
@@ -204,7 +256,8 @@ and the hold-repair cells", section 4).
 ## RTL freeze
 
 The RTL is frozen at commit 940fa80. Later RTL changes need a reason from
-a report, a review or a failing test. At the freeze:
+a report, a review or a failing test. Release 1.2's change leaves the frozen
+RTL as it is and is kept as the patches in `eco/`. At the freeze:
 
 | Figure | Value | Source |
 |---|---|---|
