@@ -22,6 +22,8 @@ module line_select (
   input  logic [2:0]        second_way,
   input  logic [3:0]        head_count,
   input  logic [63:0]       masks,
+  input  logic              mask_capture,
+  output logic [63:0]       stage3_masks,
 
   // data macros
   input  logic [7:0][255:0] data_read,
@@ -147,7 +149,7 @@ module line_select (
 
   clock_gate stage3_gate (
     .clk         (clk),
-    .enable      (stage2_advance),
+    .enable      (stage2_advance | mask_capture),
     .test_enable (scan_en),
     .gated_clk   (stage3_clk)
   );
@@ -168,6 +170,7 @@ module line_select (
   assign data_enable = {8{~hold & stage3_valid_q}} & (stage3_head_onehot_q | stage3_second_onehot_q);
 
   assign stage3_set         = stage3_vaddr_q[10:5];
+  assign stage3_masks       = stage3_masks_q;
   assign touch_valid        = touch_valid_q;
   assign touch_set          = stage3_vaddr_q[10:5];
   assign touch_first        = stage3_head_way_q;

@@ -30,6 +30,7 @@ module lookup_stages (
   input  logic             victim_upper,
   input  logic             victim_thread,
   input  logic [5:0]       maintenance_set,
+  input  logic             mask_set_load,
 
   // tag and metadata macros
   input  logic [7:0][27:0] tag_read,
@@ -273,7 +274,7 @@ module lookup_stages (
 
   clock_gate stage2_gate (
     .clk         (clk),
-    .enable      (lookup_enable | victim_read),
+    .enable      (lookup_enable | victim_read | mask_set_load),
     .test_enable (scan_en),
     .gated_clk   (stage2_clk)
   );
@@ -292,6 +293,8 @@ module lookup_stages (
       stage2_upper_q  <= fetch_upper;
       stage2_thread_q <= fetch_thread;
     end
+    if (mask_set_load)
+      stage2_vaddr_q[10:5] <= maintenance_set;
   end
 
   // ---------------------------------------------------------------------------

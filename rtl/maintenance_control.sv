@@ -36,6 +36,8 @@ module maintenance_control (
   input  logic [7:0][27:0]  tag_read,
   input  logic [7:0][20:0]  meta_read,
   input  logic [255:0]      first_line,
+  input  logic [5:0]        stage2_set,
+  input  logic [7:0][7:0]   stage3_masks,
 
   // replacement state and predictor
   input  logic [6:0]        plru_bits,
@@ -46,6 +48,8 @@ module maintenance_control (
 
   // macro access
   output logic              victim_read,
+  output logic              mask_set_load,
+  output logic              mask_capture,
   output logic [5:0]        maintenance_set,
   output logic [7:0]        tag_enable,
   output logic              tag_write,
@@ -80,6 +84,7 @@ module maintenance_control (
   localparam logic [1:0] ARRAY_TAG  = 2'd0;
   localparam logic [1:0] ARRAY_META = 2'd1;
   localparam logic [1:0] ARRAY_DATA = 2'd2;
+  localparam logic [1:0] ARRAY_MASK = 2'd3;
 
   // ---------------------------------------------------------------------------
   // Registers
@@ -129,6 +134,7 @@ module maintenance_control (
   logic       fill_read;
   logic       fill_write;
   logic       debug_issue;
+  logic       mask_set_ready;
   logic [1:0] debug_array;
   logic [7:0] debug_way;
 
@@ -148,7 +154,7 @@ module maintenance_control (
   assign walk_last   = walk_step & (walk_count_q == 6'd63);
   assign fill_read   = go & fill_read_select;
   assign fill_write  = go & fill_write_select;
-  assign debug_issue = go & debug_select;
+  assign debug_issue = go & debug_select & ((debug_array != ARRAY_MASK) | mask_set_ready);
 
   assign debug_array = debug_address_q[13:12];
   assign debug_way   = 8'(1) << debug_address_q[11:9];
@@ -385,6 +391,15 @@ module maintenance_control (
   assign debug_line_load = debug_issue & (debug_array == ARRAY_DATA);
   assign debug_line_way  = debug_way;
 
+  // A mask read first puts its set on stage 2's index, which addresses the
+  // predictor's read port, and issues only once the index holds it. Stage 3
+  // then takes the set's eight masks, so the way select starts from a
+  // register and stays off the lookup's mask path.
+  assign mask_set_load  = debug_pending_q & (debug_array == ARRAY_MASK) & ~walk_active_q & ~window_pending
+                        & ~fetch_ready & ~skid_valid & ~stage2_valid;
+  assign mask_set_ready = stage2_set == debug_address_q[8:3];
+  assign mask_capture   = debug_issue & (debug_array == ARRAY_MASK);
+
   logic [31:0] debug_word;
   logic        data_clk;
 
@@ -393,7 +408,7 @@ module maintenance_control (
       ARRAY_TAG:  debug_word = 32'(tag_read[debug_address_q[11:9]]);
       ARRAY_META: debug_word = 32'(meta_read[debug_address_q[11:9]]);
       ARRAY_DATA: debug_word = first_line[32 * debug_address_q[2:0] +: 32];
-      default:    debug_word = 32'd0;
+      ARRAY_MASK: debug_word = 32'(stage3_masks[debug_address_q[11:9]]);
     endcase
   end
 

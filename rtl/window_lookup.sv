@@ -122,6 +122,9 @@ module window_lookup #(
 
   logic              victim_read;
   logic [5:0]        maintenance_set;
+  logic              mask_set_load;
+  logic              mask_capture;
+  logic [63:0]       stage3_masks;
   logic [7:0]        maintenance_tag_enable;
   logic              maintenance_tag_write;
   logic [7:0]        maintenance_meta_enable;
@@ -161,6 +164,7 @@ module window_lookup #(
     .victim_upper    (window_upper),
     .victim_thread   (window_thread),
     .maintenance_set (maintenance_set),
+    .mask_set_load   (mask_set_load),
     .tag_read        (tag_read),
     .meta_read       (meta_read),
     .lookup_enable   (lookup_enable),
@@ -222,6 +226,8 @@ module window_lookup #(
     .second_way         (second_way),
     .head_count         (head_count),
     .masks              (masks),
+    .mask_capture       (mask_capture),
+    .stage3_masks       (stage3_masks),
     .data_read          (data_read),
     .data_enable        (lookup_data_enable),
     .stage3_set         (stage3_set),
@@ -325,12 +331,16 @@ module window_lookup #(
     .tag_read            (tag_read),
     .meta_read           (meta_read),
     .first_line          (first_line),
+    .stage2_set          (stage2_vaddr[10:5]),
+    .stage3_masks        (stage3_masks),
     .plru_bits           (plru_bits),
     .plru_load           (plru_load),
     .plru_load_bits      (plru_load_bits),
     .predictor_clear     (predictor_clear),
     .predictor_clear_way (predictor_clear_way),
     .victim_read         (victim_read),
+    .mask_set_load       (mask_set_load),
+    .mask_capture        (mask_capture),
     .maintenance_set     (maintenance_set),
     .tag_enable          (maintenance_tag_enable),
     .tag_write           (maintenance_tag_write),
