@@ -1,0 +1,168 @@
+.. ===========================================================================
+.. respin_2_0.rst    Plan of the full-layer re-spin, release 2.0
+.. ===========================================================================
+
+=====================================================
+Macro-op cache: plan of the full-layer re-spin to 2.0
+=====================================================
+
+1 Scope
+=======
+
+Release 2.0 is a full-layer re-spin of the block from a new base layout. Its
+function is that of release 1.2: the crack mask read of array 3, made in 1.2
+as a functional ECO, is now part of the RTL and the testbench. The layout
+gains spare cells, so that a later fix can be made in the metal layers alone,
+and takes three improvements that a functional ECO could not make: the
+flow's extraction matched to the sign-off's, hold margins set from that
+match, and the single-fanout buffers ahead of clock gates taken out.
+
+Outline, pins and pin order, macro places, the power grid, the scan chains
+reordered along the clock tree, the SLVT rules and the port budgets stay as
+in release 1.1. The next job planned on 2.0 is a metal-only ECO on its routed
+database, which keeps the base layers as they are: the same cells in the
+same places, fill cells included.
+
+2 Function
+==========
+
+The RTL is release 1.1's with the change of release 1.2 merged
+("Macro-op cache: functional ECO for the crack mask debug read", section 2).
+No other RTL change is planned. The testbench is release 1.2's bench, 12
+runs, with the six mask tests inside the debug run.
+
+Equivalence is proved twice. The routed netlist of 2.0 is proved equal to
+the RTL by the flow's own equivalence step, and once to release 1.2's ECO
+netlist, rebuilt from its commit, in functional mode with ``scan_en`` held
+at 0, the scan outputs removed and the spare cells deleted from a copy of
+the 2.0 netlist.
+
+3 Spare cells
+=============
+
+3.1 Cluster
+-----------
+
+Spares are placed in clusters. Each cluster holds the cells below, all of
+them RVT, and one tie cell of its own.
+
+============================  =====  ==========================================
+Cell                          Count  Use in a later fix
+============================  =====  ==========================================
+``NAND2xp5_ASAP7_75t_R``      2      Any two-input function with the inverters
+``NOR2xp33_ASAP7_75t_R``      2
+``INVx1_ASAP7_75t_R``         2      Also the select of the multiplexer
+``BUFx2_ASAP7_75t_R``         1      Repeater or hold pad
+``AOI21xp5_ASAP7_75t_R``      1      And-or-invert
+``AO22x1_ASAP7_75t_R``        1      2-to-1 multiplexer with one inverter
+``SDFHx1_ASAP7_75t_R``        1      Scan flip-flop
+``TIELOx1_ASAP7_75t_R``       1      Ties every input of the cluster low
+============================  =====  ==========================================
+
+The library has no 2-to-1 multiplexer cell, so ``AO22x1`` with one of the
+cluster's inverters on the select serves as one. Every input of a cluster
+(gate inputs, and the flop's ``D``, ``SI`` and ``SE``) is tied to its own
+``TIELO``. Outputs are left open. The flop's clock pin is on the core clock
+net before the tree is built, so that it is clocked like any register of the
+block; its ``D``, ``SI`` and ``SE`` are tied low, so it joins no scan chain
+and captures 0. Names start with ``spare_``, followed by the cluster's
+column and row and the cell's kind (``spare_c03_r07_nand2_1``).
+
+3.2 Placement
+-------------
+
+Spares are made by a scripted stage after global placement and before the
+scan chains are stitched. Cluster centres lie on a square grid of 20 um
+pitch over the core. A centre that falls inside a macro or its halo is moved
+to the nearest free row space outside it, and dropped if none lies within
+10 um. Each cluster's cells are placed close around its centre and
+legalized with the rest of the design. Gates and tie cells are
+``dont_touch``, so that no repair step resizes, removes or buffers them.
+The flops are not ``dont_touch``, because the tree builder must connect
+their clock pins, and no repair step touches a flop whose output is open.
+The scan stitching and the reorder skip every ``spare_`` instance.
+
+At a 20 um pitch, every point of the standard-cell area lies within 14.2 um
+of a grid point. A check of the project's own reads the routed DEF and
+fails if any point of the standard-cell area (rows outside macros and
+halos, on a 1 um raster) lies farther than 15 um from the centre of a
+cluster, or if a cluster lacks one of its kinds.
+
+About 88 clusters of 12 cells are expected (about 1,050 cells, 1.4% of
+72,000, and about 100 um2 of cell area).
+
+3.3 Figures with spares
+-----------------------
+
+Hold-cell counts never include spares. Cell area and power are reported
+with and without spares. The SLVT share counts every instance, spares
+included (they are RVT). The placed-cell count includes spares and says so.
+
+3.4 Use in a metal-only ECO
+---------------------------
+
+A fix cuts a spare's input from its tie cell and connects it to a net,
+takes its output to a load, and reroutes the touched nets on the metal and
+via layers. No cell is added, moved or resized, and no fill cell moves,
+since every spare is placed from the start.
+
+4 Extraction matched to sign-off
+================================
+
+On release 1.1's layout the flow's SPEF holds 212 pF of net capacitance and
+the sign-off's 191 pF, and a net's capacitance is 18% lower in the
+sign-off's on the median. The sign-off extracts with the kit's extraction
+rules (one model, used for the slow and the fast corner alike) and its own
+via resistances. The flow's extraction and the sign-off's are compared on
+1.1's layout net by net, the cause is found, and the flow's extraction
+settings are changed until, at each corner, the total net capacitance is
+within 3%, the median per-net ratio within 5%, and the flow's worst setup
+and hold within 3 ps of the sign-off's. The same settings are used in the
+route, ECO and finish stages.
+
+5 Hold margins
+==============
+
+The flow's hold margins (10 ps in placement repair, the tree stage and
+global route, 15 ps in the ECO stage) were set against a flow that read
+hold 1 to 5 ps more optimistic than sign-off. With the extraction matched,
+each margin is set to the sign-off target (+5 ps at FF) plus the measured
+gap between the flow's and the sign-off's hold at that stage. The basis of
+each value is stated in the flow's settings.
+
+6 Buffers ahead of clock gates
+==============================
+
+The tree builder leaves 11 buffers that each drive only one clock gate's
+clock pin. Such a gate's branch then lies one buffer deeper than its
+neighbours, and the skew it adds at the fast corner costs hold cells
+(trial q of run 10: 227 fewer). After the tree is built and before the SRAM
+clocks are hung and timing is repaired, each such buffer is removed and the
+gate's clock pin is joined to the buffer's input net. The tree stage then
+reports every clock-gate clock pin's slew, which must stay at or below 60 ps,
+and sign-off's gating checks must pass in both modes.
+
+7 Targets
+=========
+
+The targets of 2.0 are those of the block's specification with the
+following goals.
+
+=======================================  ====================================
+Figure                                   Goal
+=======================================  ====================================
+Setup, SS, both modes                    at least +15 ps
+Hold, FF, both modes                     at least +5 ps
+Hold-repair cells, spares excluded       at most 2,600
+Cell area, spares excluded               at most 12,306 um2
+Power                                    at most 129.78 mW
+Distance to the nearest spare cluster    at most 15 um from any point
+=======================================  ====================================
+
+8 Sign-off procedure
+====================
+
+``make signoff`` runs each sign-off configuration in turn, never side by
+side, so that its memory peak is that of one run. The release runs from a
+clean checkout and an empty build folder, first ``make signoff`` with the
+figure record rewritten, then the release run of the same configuration.
