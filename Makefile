@@ -442,31 +442,43 @@ OWN_CHECKS = check-layers check-floorplan check-utilization check-vt scan-sim xc
              check-view-sdc-fail check-hold-cells-fail
 
 # ----------------------------------------------------------------------------
-# Functional ECO on release 1.1's routed database
+# Functional ECO on a released routed database
 # ----------------------------------------------------------------------------
 
+# An ECO is named by its patch set, the list of its changed state elements and
+# its sign-off configuration; ECO_START is the routed database it starts from.
+# With no patch set, every eco- target stops and make signoff runs none.
 # The patches apply to a copy of the sources. Synthesis of the copy gives the
-# cones that the stages take into a copy of the released database; the flow's
+# cones that the stages take into a copy of the start database; the flow's
 # finish stage then fills it and writes the views.
+ECO_PATCHES    ?=
+ECO_CHANGES    ?=
+ECO_TOML       ?=
+ECO_START      ?= $(LAYOUT_DIR)/7_finish.odb
+ECO_NEW_TESTS  ?=
 ECO_DIR         = $(BUILD_DIR)/eco
 ECO_SOURCE      = $(ECO_DIR)/src
-ECO_PATCHES    := $(sort $(wildcard eco/*.patch))
-ECO_CHANGES     = eco/debug_masks_changes.txt
 ECO_DESIGN      = $(ECO_DIR)/design.json
 ECO_SYNTH_DIR   = $(ECO_DIR)/synth
 ECO_NETLIST     = $(ECO_SYNTH_DIR)/$(DESIGN).v
 ECO_LAYOUT_DIR  = $(ECO_DIR)/layout
 ECO_VIEWS_DIR   = $(ECO_DIR)/views
 ECO_CONES       = $(ECO_LAYOUT_DIR)/cones.tcl
-ECO_TOML        = signoff/$(DESIGN)_eco.toml
 ECO_RTL_FILES   = $$($(PYTHON) -c 'import json; print(" ".join(json.load(open("$(ECO_DESIGN)"))["files"]))')
 ECO_INPUTS      = design.json $(RTL_FILES) $(wildcard tb/*) $(ECO_PATCHES) scripts/eco_design.py
 
-.PHONY: eco-source eco-synth eco-cones eco-import eco-place eco-route eco-repair eco-finish eco-layout \
+.PHONY: eco-given eco-source eco-synth eco-cones eco-import eco-place eco-route eco-repair eco-finish eco-layout \
         eco-views eco-equiv eco-scan-sim eco-check-vt eco-check-abstract eco-check-view-sdc eco-xcheck \
-        eco-bench-1.1 eco-bench-1.1-fail eco-ci-function eco-ci-gate eco-check-except eco-check-except-fail eco-signoff
+        eco-bench-base eco-bench-base-fail eco-ci-function eco-ci-gate eco-check-except eco-check-except-fail \
+        eco-signoff
 
-eco-source:
+eco-given:
+	@if [ -z "$(strip $(ECO_PATCHES))" ] || [ -z "$(ECO_CHANGES)" ] || [ -z "$(ECO_TOML)" ]; then \
+	  echo "eco: give ECO_PATCHES, ECO_CHANGES and ECO_TOML (and ECO_START if not $(LAYOUT_DIR)/7_finish.odb)"; \
+	  exit 1; \
+	fi
+
+eco-source: eco-given
 	$(call stamped,$(ECO_DESIGN),$(ECO_INPUTS),, \
 	  rm -rf $(ECO_SOURCE) && mkdir -p $(ECO_SOURCE) && cp -r rtl tb design.json $(ECO_SOURCE)/ && \
 	  for patch in $(ECO_PATCHES); do patch -d $(ECO_SOURCE) -p1 --no-backup-if-mismatch < $$patch; done && \
@@ -485,12 +497,15 @@ eco-cones: eco-synth
 # $(call eco_stage,NAME,PREVIOUS DATABASE AND INPUTS)
 define eco_stage
 	$(call stamped,$(ECO_LAYOUT_DIR)/eco_$(1).odb,flow/eco/$(1).tcl flow/eco/settings.tcl flow/settings.tcl $(LAYOUT_HOOKS) $(2) $(SDC_FUNC) $(SDC_SHIFT),THREADS=$(THREADS), \
-	  LAYOUT_DIR=$(ECO_LAYOUT_DIR) NETLIST=$(ECO_NETLIST) ECO_START=$(LAYOUT_DIR)/7_finish.odb ECO_CONES=$(ECO_CONES) \
+	  LAYOUT_DIR=$(ECO_LAYOUT_DIR) NETLIST=$(ECO_NETLIST) ECO_START=$(ECO_START) ECO_CONES=$(ECO_CONES) \
 	    $(PNR) flow/eco/$(1).tcl 2>&1 | tee $(ECO_LAYOUT_DIR)/eco_$(1).log)
 endef
 
-eco-import: finish eco-cones
-	$(call eco_stage,1_import,$(LAYOUT_DIR)/7_finish.odb $(ECO_CONES))
+# The start database is built by the layout when it is the flow's own.
+ECO_START_BUILD = $(if $(filter $(LAYOUT_DIR)/7_finish.odb,$(ECO_START)),finish)
+
+eco-import: $(ECO_START_BUILD) eco-cones
+	$(call eco_stage,1_import,$(ECO_START) $(ECO_CONES))
 
 eco-place: eco-import
 	$(call eco_stage,2_place,$(ECO_LAYOUT_DIR)/eco_1_import.odb)
@@ -507,7 +522,7 @@ eco-finish: eco-repair
 
 eco-layout: eco-finish
 
-# Views and checks of the ECO database, by the frozen design's own targets
+# Views and checks of the ECO database, by the start design's own targets
 ECO_OVERRIDES = LAYOUT_DIR=$(ECO_LAYOUT_DIR) VIEWS_DIR=$(ECO_VIEWS_DIR) ABSTRACT_DIR=$(ECO_DIR)/abstract \
                 NETLIST=$(ECO_NETLIST) PICTURE_STAGES=7_finish THREADS=$(VIEW_THREADS)
 
@@ -525,7 +540,8 @@ eco-equiv: eco-finish
 	  SYNTH_REF="$(SYNTH_REF)" EQUIV="$(EQUIV)" \
 	  $(PYTHON) $(EQUIV_SCRIPT) $(ECO_LAYOUT_DIR)/7_finish.v
 
-# The chains are those of release 1.1; the ECO adds no flop.
+# The chains are those of the start database, since an ECO adds no flop to
+# a chain.
 eco-scan-sim: eco-finish
 	PYTHON=$(PYTHON) tests/scan/run_scan.sh $(ECO_LAYOUT_DIR)/7_finish.v $(LAYOUT_DIR)/3_cts.log
 
@@ -554,33 +570,31 @@ eco-check-except-fail: eco-import
 	fi; \
 	echo "eco-check-except-fail: removed_one_more.txt rejected as expected"
 
-# Routed-database gate of the ECO database, as for the frozen design
+# Routed-database gate of the ECO database, as for the start design
 eco-ci-gate: eco-finish
 	LAYOUT_DIR=$(ECO_LAYOUT_DIR) NETLIST=$(ECO_NETLIST) $(PNR) flow/ci_gate.tcl 2>&1 | tee $(ECO_LAYOUT_DIR)/ci_gate.log
 
-# Each new test of the ECO bench must fail on release 1.1's RTL, where
-# array 3 reads 0.
-ECO_NEW_TESTS = mask_train mask_fill mask_pred_reset mask_fabric_reset mask_core_reset mask_traffic
-
-eco-bench-1.1: eco-source
-	$(PYTHON) scripts/eco_design.py --source $(ECO_SOURCE) --out $(ECO_DIR)/bench_on_1_1.json \
+# Each new test of the ECO bench (ECO_NEW_TESTS) must fail on the start
+# design's RTL.
+eco-bench-base: eco-source
+	$(PYTHON) scripts/eco_design.py --source $(ECO_SOURCE) --out $(ECO_DIR)/bench_on_base.json \
 	  --project-rtl --tests $(ECO_NEW_TESTS)
-	signoff run $(ECO_TOML) -D design=bench_on_1_1 -j $(SIGNOFF_JOBS) --only design,bench \
-	  --out $(SIGNOFF_DIR)/eco-bench-1.1 || true
-	$(PYTHON) scripts/expect_bench_fail.py $(SIGNOFF_DIR)/eco-bench-1.1/report.json $(ECO_NEW_TESTS)
+	signoff run $(ECO_TOML) -D design=bench_on_base -j $(SIGNOFF_JOBS) --only design,bench \
+	  --out $(SIGNOFF_DIR)/eco-bench-base || true
+	$(PYTHON) scripts/expect_bench_fail.py $(SIGNOFF_DIR)/eco-bench-base/report.json $(ECO_NEW_TESTS)
 
 # The check must reject a report whose runs pass or crash.
-eco-bench-1.1-fail:
+eco-bench-base-fail:
 	@status=0; \
 	$(PYTHON) scripts/expect_bench_fail.py tests/cases/bench_runs_pass.json mask_train mask_fill || status=$$?; \
 	if [ $$status -ne 1 ]; then \
-	  echo "eco-bench-1.1-fail: expected exit 1 on tests/cases/bench_runs_pass.json, got $$status"; \
+	  echo "eco-bench-base-fail: expected exit 1 on tests/cases/bench_runs_pass.json, got $$status"; \
 	  exit 1; \
 	fi; \
-	echo "eco-bench-1.1-fail: bench_runs_pass.json rejected as expected"
+	echo "eco-bench-base-fail: bench_runs_pass.json rejected as expected"
 
-ECO_OWN_CHECKS = eco-bench-1.1 eco-bench-1.1-fail eco-equiv eco-scan-sim eco-check-vt eco-check-abstract eco-check-view-sdc eco-xcheck \
-                 eco-check-except eco-check-except-fail
+ECO_OWN_CHECKS = eco-bench-base eco-bench-base-fail eco-equiv eco-scan-sim eco-check-vt eco-check-abstract \
+                 eco-check-view-sdc eco-xcheck eco-check-except eco-check-except-fail
 
 eco-ci-function: eco-source
 	signoff run $(ECO_TOML) -j $(SIGNOFF_JOBS) --only lock,design,bench,mutants,coverage --out $(SIGNOFF_DIR)/eco-ci-function
@@ -601,7 +615,6 @@ test:
 
 ci-function:
 	signoff run $(SIGNOFF_TOML) -j $(SIGNOFF_JOBS) --only lock,design,bench,mutants,coverage --out $(SIGNOFF_DIR)/ci-function
-	$(MAKE) --no-print-directory eco-ci-function
 
 # Routed database: placement, supplies, unrouted nets and slack against
 # signoff/pending
@@ -627,10 +640,7 @@ equiv-final: finish
 # that the layout leaves free.
 CI_FUNCTION_JOBS ?= 7
 
-# The patched copy is made first, since both halves read it. The ECO's bench,
-# mutants and coverage run in CI; its layout would take CI past 30 minutes,
-# so make signoff builds and checks it.
-ci: eco-source
+ci:
 	$(MAKE) -j 2 ci-function ci-layout SIGNOFF_JOBS=$(CI_FUNCTION_JOBS)
 
 ci-layout:
@@ -638,23 +648,29 @@ ci-layout:
 	  check-abstract-fail check-view-sdc check-view-sdc-fail ci-gate ci-gate-fail early-placed \
 	  check-floorplan check-floorplan-fail check-hold-cells check-hold-cells-fail equiv-final
 
-# The frozen design and its ECO are signed off side by side, each with its
-# own configuration and record, since most of a run is the one-core timing
-# audit of each mode. ECO_SIGNOFF_FLAGS lets the ECO write its record alone,
-# so that the two runs never write the record file together.
-ECO_SIGNOFF_FLAGS ?= $(SIGNOFF_FLAGS)
+# Each configuration is signed off in turn, the block first and then an ECO
+# if a patch set is given, since two runs side by side came within a few GB
+# of the machine's 47 GB and one was ended by the kernel for want of memory.
+# The machine's memory in use is sampled every 10 s, and the peak is printed.
+SIGNOFF_RUNS = $(DESIGN):$(SIGNOFF_TOML) $(if $(strip $(ECO_PATCHES)),$(DESIGN)-eco:$(ECO_TOML))
 
-signoff: views $(OWN_CHECKS) eco-views $(ECO_OWN_CHECKS)
+signoff: views $(OWN_CHECKS) $(if $(strip $(ECO_PATCHES)),eco-views $(ECO_OWN_CHECKS))
 	mkdir -p $(SIGNOFF_DIR)
-	@status=0; \
-	signoff run $(SIGNOFF_TOML) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)/$(DESIGN) \
-	  > $(SIGNOFF_DIR)/$(DESIGN).log 2>&1 & frozen=$$!; \
-	signoff run $(ECO_TOML) -j $(SIGNOFF_JOBS) $(ECO_SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)/$(DESIGN)-eco \
-	  > $(SIGNOFF_DIR)/$(DESIGN)-eco.log 2>&1 & eco=$$!; \
-	wait $$frozen || status=1; \
-	wait $$eco || status=1; \
-	cat $(SIGNOFF_DIR)/$(DESIGN).log $(SIGNOFF_DIR)/$(DESIGN)-eco.log; \
+	@( while sleep 10; do free -m | awk '/^Mem:/ {print $$3}'; done ) > $(SIGNOFF_DIR)/memory_mb.log & sampler=$$!; \
+	status=0; \
+	for run in $(SIGNOFF_RUNS); do \
+	  name=$${run%%:*}; \
+	  toml=$${run#*:}; \
+	  flags="$(SIGNOFF_FLAGS)"; \
+	  [ "$$name" = "$(DESIGN)" ] || flags="$(ECO_SIGNOFF_FLAGS)"; \
+	  signoff run $$toml -j $(SIGNOFF_JOBS) $$flags --out $(SIGNOFF_DIR)/$$name > $(SIGNOFF_DIR)/$$name.log 2>&1 || status=1; \
+	  cat $(SIGNOFF_DIR)/$$name.log; \
+	done; \
+	kill $$sampler; \
+	sort -n $(SIGNOFF_DIR)/memory_mb.log | tail -n 1 | awk '{printf "signoff: peak memory in use %.1f GB\n", $$1 / 1024}'; \
 	exit $$status
+
+ECO_SIGNOFF_FLAGS ?= $(SIGNOFF_FLAGS)
 
 ci-flow: check-layers-fail check-layers synth equiv early
 
