@@ -43,8 +43,8 @@ the 2.0 netlist.
 3.1 Cluster
 -----------
 
-Spares are placed in clusters. Each cluster holds the cells below, all of
-them RVT, and one tie cell of its own.
+Spares are placed in clusters. Each cluster holds the 11 cells below, all
+of them RVT, the tie cell included.
 
 ============================  =====  ==========================================
 Cell                          Count  Use in a later fix
@@ -68,35 +68,51 @@ block; its ``D``, ``SI`` and ``SE`` are tied low, so it joins no scan chain
 and captures 0. Names start with ``spare_``, followed by the cluster's
 column and row and the cell's kind (``spare_c03_r07_nand2_1``).
 
+Every spare flop is on ``clk``. The fabric logic has about 150 flops on a
+2.5 ns clock, so a fabric fix that needs a flop moves a spare flop's clock
+pin onto an ``hclk`` net in metal and accepts an unbalanced clock there.
+
 3.2 Placement
 -------------
 
 Spares are made by a scripted stage after global placement and before the
 scan chains are stitched. Cluster centres lie on a square grid of 20 um
-pitch over the core. A centre that falls inside a macro or its halo is moved
-to the nearest free row space outside it, and dropped if none lies within
-10 um. Each cluster's cells are placed close around its centre and
+pitch over the core, starting half a pitch (10 um) from the core's
+south-west corner. A centre that falls inside a macro or its halo is
+dropped, so that no cluster crowds a macro's pin edge, where the input hold
+buffers are placed. Each cluster's cells are placed close around its centre and
 legalized with the rest of the design. Gates and tie cells are
 ``dont_touch``, so that no repair step resizes, removes or buffers them.
 The flops are not ``dont_touch``, because the tree builder must connect
 their clock pins, and no repair step touches a flop whose output is open.
 The scan stitching and the reorder skip every ``spare_`` instance.
 
-At a 20 um pitch, every point of the standard-cell area lies within 14.2 um
+At a 20 um pitch, every point of the standard-cell area lies within 14.1 um
 of a grid point. A check of the project's own reads the routed DEF and
 fails if any point of the standard-cell area (rows outside macros and
 halos, on a 1 um raster) lies farther than 15 um from the centre of a
-cluster, or if a cluster lacks one of its kinds.
+cluster, or if a cluster lacks one of its kinds. The check reports the
+clusters, the cells by kind and their area.
 
-About 88 clusters of 12 cells are expected (about 1,050 cells, 1.4% of
-72,000, and about 100 um2 of cell area).
+The core gives 9 columns and 12 rows of centres, of which those over the
+data columns and the north-strip macros are dropped. About 90 to 110
+clusters of 11 cells are expected (about 1,000 to 1,200 cells, 1.4 to 1.7%
+of 72,000, and about 100 um2 of cell area).
 
 3.3 Figures with spares
 -----------------------
 
-Hold-cell counts never include spares. Cell area and power are reported
-with and without spares. The SLVT share counts every instance, spares
-included (they are RVT). The placed-cell count includes spares and says so.
+Hold-cell counts never include spares. Cell area is reported with and
+without spares. Power is that of the whole block, spares included, since
+tied spares draw leakage only. The SLVT share is counted over the placed
+standard cells without spares, fill and tap cells, and with spares as a
+second figure. The placed-cell count includes spares and says so.
+
+The scan rule of "Macro-op cache: design specification", section 13, takes
+the spare flops as exceptions while their ``D``, ``SI`` and ``SE`` are on
+their cluster's tie net and their output has no load. The project's
+floorplan and scan check applies this rule, so a spare flop that is
+connected to logic and left outside the chains fails it.
 
 3.4 Use in a metal-only ECO
 ---------------------------
@@ -104,7 +120,15 @@ included (they are RVT). The placed-cell count includes spares and says so.
 A fix cuts a spare's input from its tie cell and connects it to a net,
 takes its output to a load, and reroutes the touched nets on the metal and
 via layers. No cell is added, moved or resized, and no fill cell moves,
-since every spare is placed from the start.
+since every spare is placed from the start. A tie cell whose loads are all
+cut is left in place, unloaded.
+
+A spare flop that a fix uses becomes a functional flop and must join a
+chain: ``SE`` goes to ``scan_en``, ``SI`` to the previous element's
+output, and the next element's ``SI`` to the spare's ``QN``. ``SDFHx1``
+has only an inverted output, so the chain's polarity after it changes, and
+the chain list that the scan shift simulation reads must be updated with
+it. The scan shift simulation runs on every ECO netlist.
 
 4 Extraction matched to sign-off
 ================================
@@ -115,20 +139,36 @@ sign-off's on the median. The sign-off extracts with the kit's extraction
 rules (one model, used for the slow and the fast corner alike) and its own
 via resistances. The flow's extraction and the sign-off's are compared on
 1.1's layout net by net, the cause is found, and the flow's extraction
-settings are changed until, at each corner, the total net capacitance is
-within 3%, the median per-net ratio within 5%, and the flow's worst setup
-and hold within 3 ps of the sign-off's. The same settings are used in the
-route, ECO and finish stages.
+settings are changed until the total net capacitance is within 3%, the
+median per-net ratio within 5%, and the flow's worst setup and hold within
+3 ps of the sign-off's. The flow also uses one set of rules for both
+corners, so the capacitance is compared once, and no corner gets a scale
+factor of its own.
+
+A net's capacitance is its ground capacitance plus every coupling
+capacitance attached to it, counted the same way on both sides. Nets are
+matched by name, and the comparison lists the nets that only one side
+holds. The spread is given beside the median (the share of nets within 10%
+and the ratio on nets longer than 50 um). Timing is compared twice on the
+same layout: the flow's timer with the flow's SPEF against the same timer
+with the sign-off's SPEF (extraction alone), and the flow's figures against
+the sign-off's (extraction and timer). The same settings are used in the
+route, ECO and finish stages, and the comparison is repeated on 2.0's
+routed database.
 
 5 Hold margins
 ==============
 
 The flow's hold margins (10 ps in placement repair, the tree stage and
 global route, 15 ps in the ECO stage) were set against a flow that read
-hold 1 to 5 ps more optimistic than sign-off. With the extraction matched,
-each margin is set to the sign-off target (+5 ps at FF) plus the measured
-gap between the flow's and the sign-off's hold at that stage. The basis of
-each value is stated in the flow's settings.
+hold 1 to 5 ps more optimistic than sign-off. The ECO stage repairs on
+extracted wires, so its margin is set from the correlation: the sign-off
+target (+5 ps at FF) plus the largest gap between the flow's hold and the
+sign-off's over the endpoints within 30 ps of failing. The earlier stages
+repair on estimated wires, and no sign-off figure exists for them, so their
+margins are set from the measured gap between each stage's estimate and the
+extracted hold of the same endpoints after routing, before the ECO stage's
+repair. The basis of each value is stated in the flow's settings.
 
 6 Buffers ahead of clock gates
 ==============================
@@ -138,9 +178,14 @@ clock pin. Such a gate's branch then lies one buffer deeper than its
 neighbours, and the skew it adds at the fast corner costs hold cells
 (trial q of run 10: 227 fewer). After the tree is built and before the SRAM
 clocks are hung and timing is repaired, each such buffer is removed and the
-gate's clock pin is joined to the buffer's input net. The tree stage then
-reports every clock-gate clock pin's slew, which must stay at or below 60 ps,
-and sign-off's gating checks must pass in both modes.
+gate's clock pin is joined to the buffer's input net. The gate and its
+registers are then clocked about one buffer delay earlier, which costs the
+paths into them that much setup and gives their gating checks that much
+hold. The flow's setup repair after the tree sees the change, and the tree
+stage's log lists each removed buffer. The finish stage fails if a
+clock-gate clock pin's slew at the slow corner, on extracted wires, exceeds
+60 ps, and the sign-off's clock slew, skew and gating checks must pass in
+both modes.
 
 7 Targets
 =========
@@ -152,11 +197,12 @@ following goals.
 Figure                                   Goal
 =======================================  ====================================
 Setup, SS, both modes                    at least +15 ps
-Hold, FF, both modes                     at least +5 ps
+Hold, SS and FF, both modes              at least +5 ps
 Hold-repair cells, spares excluded       at most 2,600
 Cell area, spares excluded               at most 12,306 um2
-Power                                    at most 129.78 mW
-Distance to the nearest spare cluster    at most 15 um from any point
+Power, spares included                   at most 129.78 mW
+Distance to the nearest spare cluster    at most 15 um from any point of
+                                         the standard-cell area
 =======================================  ====================================
 
 8 Sign-off procedure
@@ -165,4 +211,10 @@ Distance to the nearest spare cluster    at most 15 um from any point
 ``make signoff`` runs each sign-off configuration in turn, never side by
 side, so that its memory peak is that of one run. The release runs from a
 clean checkout and an empty build folder, first ``make signoff`` with the
-figure record rewritten, then the release run of the same configuration.
+figure record rewritten, then the release run of the same configuration on
+the build that it left. The views are built once, by ``make signoff``, from
+the database that both runs judge.
+
+The proof against release 1.2 reads release 1.2's ECO netlist as rebuilt
+from its commit by that release's own ``make signoff`` on a clean checkout,
+and the run record names that build.
