@@ -48,6 +48,50 @@ clock_tree_synthesis -root_buf $CTS_ROOT_BUFFER -buf_list $CTS_BUF_LIST -max_ske
 repair_clock_nets
 
 # ----------------------------------------------------------------------------
+# Buffers that drive one clock gate alone
+# ----------------------------------------------------------------------------
+
+# The builder hangs some gates one buffer deeper than their neighbours. The
+# skew that this adds between gated branches costs hold cells at the fast
+# corner, so the gate takes the buffer's input net instead.
+set lone_buffers {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set driver ""
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    } else {
+      lappend sinks $iterm
+    }
+  }
+  if {$driver eq "" || [llength $sinks] != 1 || [llength [$net getBTerms]] != 0} {
+    continue
+  }
+  set buffer [$driver getInst]
+  set sink   [lindex $sinks 0]
+  if {![string match $CLOCK_GATE_PATTERN [[[$sink getInst] getMaster] getName]]
+      || ![string match BUF* [[$buffer getMaster] getName]]
+      || [[$sink getMTerm] getName] ne "CLK"} {
+    continue
+  }
+  lappend lone_buffers [list $buffer $sink $net]
+}
+foreach entry $lone_buffers {
+  lassign $entry buffer sink net
+  set feed [[$buffer findITerm A] getNet]
+  puts "lone clock buffer: [$buffer getName] ahead of [[$sink getInst] getName], now on [$feed getName]"
+  $sink disconnect
+  $sink connect $feed
+  odb::dbInst_destroy $buffer
+  odb::dbNet_destroy $net
+}
+puts "lone clock buffers removed: [llength $lone_buffers]"
+
+# ----------------------------------------------------------------------------
 # SRAM clock pins onto the register tree
 # ----------------------------------------------------------------------------
 
@@ -230,6 +274,8 @@ report_worst_slack -min
 report_tns -max
 report_tns -min
 report_check_types -max_slew -max_capacitance -max_fanout -violators
+
+report_clock_gate_slew
 report_checks -path_delay max -group_path_count 3 -fields {slew cap fanout} -digits 1 -corner slow
 report_checks -path_delay min -group_path_count 3 -digits 1 -corner fast
 report_design_area

@@ -70,6 +70,7 @@ report_tns -max
 report_tns -min
 report_clock_skew
 report_check_types -max_slew -max_capacitance -max_fanout -violators
+report_clock_gate_slew
 report_checks -path_delay max -group_path_count 3 -digits 1 -corner slow
 report_checks -path_delay min -group_path_count 3 -digits 1 -corner fast
 report_design_area

@@ -144,6 +144,7 @@ set PORT_BUFFER_CELL        BUFx2_ASAP7_75t_R
 set CTS_ROOT_BUFFER         BUFx12f_ASAP7_75t_R
 set CTS_BUF_LIST            {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
 set CTS_MAX_SKEW            30
+set CLOCK_GATE_PATTERN      ICG*
 set SRAM_CLOCK_BUFFER       BUFx12f_ASAP7_75t_R
 set SRAM_CLOCK_DELAY        {45 20}
 set SRAM_CLOCK_REACH        80
@@ -272,4 +273,26 @@ proc load_stage {previous corners} {
   set_routing_layers -signal $::MIN_ROUTING_LAYER-$::MAX_ROUTING_LAYER \
                      -clock $::MIN_CLK_ROUTING_LAYER-$::MAX_ROUTING_LAYER
   apply_dont_use
+}
+
+# Slowest slew at a clock gate's clock pin, at the slow corner. The limit of
+# 60 ps holds at the typical corner, which the sign-off times, so the flow
+# only reports it.
+proc report_clock_gate_slew {} {
+  set worst 0.0
+  set where ""
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match $::CLOCK_GATE_PATTERN [[$inst getMaster] getName]]} {
+      continue
+    }
+    set pin [get_pins [$inst getName]/CLK]
+    foreach property {slew_max_rise slew_max_fall} {
+      set slew [get_property $pin $property]
+      if {$slew > $worst} {
+        set worst $slew
+        set where [$inst getName]/CLK
+      }
+    }
+  }
+  puts [format "clock gate slew: worst %.1f ps at %s, slow corner" $worst $where]
 }
