@@ -17,6 +17,7 @@ SIM_THREAD_FLAGS  = --threads $(SIM_THREADS) --build-threads $(SIM_THREADS)
 # Synthesis script and equivalence job, run by the top-level targets
 SYNTH_SCRIPT = tools/synth.tcl
 EQUIV_SCRIPT = tools/equiv.py
+EQUIV_NETLISTS_SCRIPT = tools/equiv_netlists.py
 
 # Options of the place-and-route tool beyond OpenROAD's commands, read by
 # flow/settings.tcl
