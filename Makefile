@@ -52,7 +52,7 @@ define stamped
 	fi
 endef
 
-.PHONY: all tech check-layers check-layers-fail synth equiv early \
+.PHONY: all tech check-layers check-layers-fail synth equiv equiv-release early \
         floorplan place cts groute route eco finish views views-steps layout \
         check-supply-pins-fail check-abstract check-abstract-steps \
         check-abstract-fail check-abstract-fail-steps \
@@ -106,6 +106,15 @@ equiv: synth
 	DESIGN_TOP=$(DESIGN) LANES=$(LANES) SYNTH_DIR=$(SYNTH_DIR) RTL_FILES="$(RTL_FILES)" \
 	  SYNTH_REF="$(SYNTH_REF)" EQUIV="$(EQUIV)" \
 	  $(PYTHON) $(EQUIV_SCRIPT) $(EQUIV_NETLIST)
+
+# The final netlist against an earlier release's (EQUIV_GOLDEN), in
+# functional mode with scan_en held low, scan outputs and spare cells left out
+EQUIV_GOLDEN ?=
+
+equiv-release: finish
+	@[ -n "$(EQUIV_GOLDEN)" ] || { echo "equiv-release: give EQUIV_GOLDEN, the earlier release's netlist"; exit 1; }
+	DESIGN_TOP=$(DESIGN) EQUIV="$(EQUIV)" $(PYTHON) $(EQUIV_NETLISTS_SCRIPT) --golden $(EQUIV_GOLDEN) \
+	  --candidate $(LAYOUT_DIR)/7_finish.v --work $(BUILD_DIR)/equiv-release
 
 early: synth
 	signoff run $(SIGNOFF_TOML) --early $(NETLIST)
