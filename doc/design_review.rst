@@ -345,7 +345,7 @@ follows.
      - Medium
      - Each test reads a non-zero mask before the clear, so that it fails
        on release 1.1's RTL.
-     - ``make eco-bench-1.1``
+     - ``make eco-bench-1.1`` at release 1.2's commit
    * - E6
      - The 1,000-cell cap had no estimate, and the cone rule rebuilds the
        debug word multiplexer's low byte.
@@ -372,3 +372,163 @@ follows.
      - The design specification gives the RTL's rule, and 8.6 makes both
        cases free or states their outcome.
      - ECO bench, ``mask_traffic`` and ``mask_pred_reset``
+
+6 Review of the re-spin to release 2.0
+======================================
+
+The plan of the re-spin ("Macro-op cache: plan of the full-layer re-spin to
+2.0") was reviewed before the layout work, from the requirements, the two
+specifications and the plan alone. The review gave F1 to F17, and the plan
+was fixed for each. G1 is a fault of the release procedure of release 1.2,
+found when its ``make signoff`` was repeated on a clean checkout of 4960183
+on a machine of the documented kind.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 10 28 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - G1
+     - ``make signoff THREADS=8 SIGNOFF_JOBS=7`` ran the block's and the
+       ECO's sign-off side by side. About 13 minutes in, the kernel ended
+       the ECO's run for want of memory (its main process held 10 GB), and
+       make ended in an error with no verdict for the ECO. Run 15 had
+       peaked at 44 GB of 48 GB.
+     - High
+     - ``make signoff`` runs each configuration in turn and prints the
+       peak of the machine's memory in use.
+     - Run 19, peak printed by ``make signoff``
+   * - F1
+     - Spares add about 1,000 open outputs and about 100 constant
+       registers, which the sign-off's structure check and the
+       equivalence checks meet for the first time.
+     - High
+     - The flow's equivalence step leaves the spare cells out of its copy
+       of the netlist. The sign-off's structure, equivalence and RTL checks
+       run on a layout with spares before the release run.
+     - Run 18; run 19, structure, equiv and rtl
+   * - F2
+     - The design specification allowed four flops outside the chains. The
+       spare flops add about 100 more, and skipping them by name would let
+       a spare that a fix connected pass unchecked.
+     - Medium
+     - Design specification section 13 takes spare flops as exceptions
+       only while ``D``, ``SI`` and ``SE`` are tied and the output has no
+       load, and the floorplan and scan check applies the rule.
+     - ``make check-floorplan`` and its failing case
+   * - F3
+     - Counting the RVT spares in the SLVT share lets about 350 more SLVT
+       cells into the logic.
+     - Medium
+     - The share is judged without spares, fill and tap cells, and printed
+       with spares beside it.
+     - ``make check-vt``
+   * - F4
+     - Moving a centre out of a data macro puts a cluster at the macro's
+       pin edge, where the input hold buffers go, and doubles the spare
+       density in the data channel.
+     - Medium
+     - A centre inside a macro or its halo is dropped. Coverage is held by
+       the check below.
+     - ``make check-spares``
+   * - F5
+     - The cluster has 11 cells, not 12, and the cluster count did not
+       follow from the grid and the drop rule.
+     - Low
+     - Counts corrected in the plan. The check reports the real counts.
+     - ``make check-spares``
+   * - F6
+     - With the grid on multiples of 20 um from the core corner, points on
+       the east and north edges lie 16 to 18 um from a cluster.
+     - Low
+     - The grid starts half a pitch from the south-west corner.
+     - ``make check-spares``
+   * - F7
+     - The distance target said "any point", which a macro's centre cannot
+       meet. Power and hold at SS were not stated.
+     - Low
+     - The target reads "any point of the standard-cell area". Power
+       includes spares. The hold goal holds at every corner.
+     - Goals in the sign-off configuration
+   * - F8
+     - Each side timed by its own timer mixes timer differences with
+       extraction, and a per-corner scale factor could meet the fast
+       corner's hold by compensation.
+     - High
+     - One set of rules serves both corners, as in the sign-off, and no
+       factor is applied. Timing is compared once with the flow's timer on
+       both SPEFs and once against the sign-off's figures.
+     - Run 17
+   * - F9
+     - Totals depend on how coupling is counted, and escaped bus names or
+       nets without wire can drop out of a name match unseen.
+     - Medium
+     - A net's capacitance is its ground capacitance plus all coupling on
+       it, on both sides. The comparison lists the nets that only one side
+       holds.
+     - Run 17
+   * - F10
+     - A total within 3% and a median within 5% can leave long M5 to M7
+       nets more than 10% off.
+     - Medium
+     - The spread is reported beside the median, with long nets apart.
+     - Run 17
+   * - F11
+     - No sign-off figure exists for the stages that repair on estimated
+       wires, so "target plus gap" is undefined there.
+     - High
+     - Only the ECO stage's margin comes from the correlation with the
+       sign-off. The earlier margins come from each stage's estimate
+       against the extracted hold of the same endpoints after routing.
+     - Run 18, basis in the flow's settings
+   * - F12
+     - A gap taken from worst slacks alone can leave a second endpoint
+       under the goal.
+     - Medium
+     - The gap is taken over the endpoints within 30 ps of failing, on
+       2.0's own routed database.
+     - Run 18; run 19, slack
+   * - F13
+     - Removing a buffer clocks its gate and registers about one buffer
+       delay earlier, which costs the paths into them setup.
+     - Medium
+     - The tree stage lists each removed buffer, the flow's setup repair
+       after the tree sees the change, and the sign-off's setup and port
+       skew judge it.
+     - Run 18; run 19, slack and clocks
+   * - F14
+     - The slew check covered gate pins only, at an unstated corner, before
+       the SRAM clocks were hung.
+     - Medium
+     - The finish stage reports the slowest gate pin at SS on extracted
+       wires, and the sign-off's clock slew (typical corner, every clock
+       pin) is a goal of at most 60 ps.
+     - Run 19, goals
+   * - F15
+     - A spare flop used by a fix becomes a functional flop outside every
+       chain, and ``SDFHx1`` has only an inverted output.
+     - Medium
+     - The plan and the integration notes say how a fix stitches it in and
+       updates the chain list, and the scan shift simulation runs on every
+       ECO netlist (``make eco-scan-sim``).
+     - Not yet exercised: no metal-only ECO has been made
+   * - F16
+     - Every spare flop is on ``clk``, so a fabric fix has none ready.
+     - Low
+     - None in the layout. A fabric fix moves a spare flop's clock pin onto
+       an ``hclk`` net in metal; the fabric clock's 2.5 ns period leaves
+       room for the unbalanced clock.
+     - Not exercised
+   * - F17
+     - Figures and views from two runs that may differ, and no place for
+       the rebuild of release 1.2's netlist.
+     - Medium
+     - Views are built once by ``make signoff``, and the release run reads
+       the same build. The proof against release 1.2 reads the netlist of
+       run 15's clean build of b620a24, and its record says so.
+     - Runs 19 and 20; the proof's run record
+

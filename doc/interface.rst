@@ -415,7 +415,8 @@ way. For the tag and metadata arrays the word field is ignored and the macro
 word is returned with zeros above it. For data, word ``w`` is bits
 [32w+31:32w] of the line. Array 3 is the predictor: DBG_DATA[7:0] is the
 crack mask of the set and way, with zeros above it, and the word field is
-ignored. Release 1.1 returns 0 for array 3, with DBG_STATUS.done set.
+ignored. Releases 1.0 and 1.1 return 0 for array 3, with DBG_STATUS.done
+set.
 
 8.3 Debug reads
 ---------------

@@ -325,7 +325,9 @@ the issue cycle stage 3 takes the set's eight masks into its mask register
 from that register. The way select therefore starts from a register. Neither adds logic to the lookup's path from the index
 through the 64:1 multiplexer, which has about 90 ps of slack. No flip-flop
 or clock gate is added; the stage-2 and stage-3 clock gates each gain one
-enable term. Release 1.1 had no such read and returned 0 for array 3.
+enable term. Releases 1.0 and 1.1 had no such read and returned 0 for
+array 3. Release 1.2 added it as a functional ECO on release 1.1's layout,
+and from release 2.0 it is part of the RTL.
 
 3.5 Queue
 ---------
@@ -979,7 +981,10 @@ which the port budgets count. SLVT cells are at most 35% of the instances.
 
 The block has full scan. Every flop is a scan flop except the first stage of
 each synchronizer (``stage1_q`` in ``sync_2ff``), four in all. The SRAM
-macros are not scanned. Chains do not mix clocks.
+macros are not scanned. Chains do not mix clocks. The spare flops (section
+15) are in no chain while their ``D``, ``SI`` and ``SE`` are tied low by
+their cluster's tie cell and their output has no load. A spare flop that a
+later fix connects to logic joins a chain in the same fix.
 
 ==========  ======  =====================  ====================================
 Chains      Clock   Flops a chain          Ports
