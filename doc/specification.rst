@@ -1130,3 +1130,34 @@ Block power for the grid       60 mW            Workload power on the final
 SRAM read, setup               240 ps, 55 ps    None, the kit has typical
                                                 views only
 =============================  ===============  ==============================
+
+15 Spare cells
+==============
+
+Spare cells let a later fix be made in the metal and via layers alone. They
+are placed in clusters whose centres lie on a square grid of 20 um pitch,
+starting 10 um from the core's south-west corner. A centre that falls inside
+a macro or its halo is dropped, so every point of the standard-cell area lies
+within 15 um of a cluster. Each cluster holds the following cells, all RVT.
+
+============================  =====  ==========================================
+Cell                          Count  Use in a fix
+============================  =====  ==========================================
+``NAND2xp5_ASAP7_75t_R``      2      Any two-input function with the inverters
+``NOR2xp33_ASAP7_75t_R``      2
+``INVx1_ASAP7_75t_R``         2      Also the select of the multiplexer
+``BUFx2_ASAP7_75t_R``         1      Repeater or hold pad
+``AOI21xp5_ASAP7_75t_R``      1      And-or-invert
+``AO22x1_ASAP7_75t_R``        1      2-to-1 multiplexer with one inverter
+``SDFHx1_ASAP7_75t_R``        1      Scan flip-flop on ``clk``
+``TIELOx1_ASAP7_75t_R``       1      Holds every input of the cluster low
+============================  =====  ==========================================
+
+The library has no 2-to-1 multiplexer cell, so ``AO22x1`` with one of the
+cluster's inverters on the select serves as one. Every input of a cluster,
+the flop's ``D``, ``SI`` and ``SE`` included, is tied to the cluster's own
+tie cell, and every output is open. The flop's clock pin is on the core
+clock tree, so a fix finds it clocked and balanced. Names start with
+``spare_``, followed by the cluster's column and row and the cell's kind
+(``spare_c03_r07_nand2_1``). The gates and tie cells are ``dont_touch``, so
+no repair step resizes, moves or buffers them.
