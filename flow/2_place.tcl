@@ -14,9 +14,16 @@ load_stage 1_floorplan slow
 # follow the cells and chains within their edges, and the timed placement
 # starts anew.
 global_placement -skip_io -density $PLACE_DENSITY
+source $FLOW_DIR/spares.tcl
 source $FLOW_DIR/scan_stitch.tcl
 place_pins -hor_layers $PIN_LAYERS_HOR -ver_layers $PIN_LAYERS_VER -corner_avoidance 2.0
 global_placement -timing_driven -density $PLACE_DENSITY
+
+# Spares stay fixed through the timed placement, which would otherwise pull
+# each cluster off its grid point, and are legalized with the rest.
+foreach inst $spare_cells {
+  $inst setPlacementStatus PLACED
+}
 
 # ----------------------------------------------------------------------------
 # Ports and electrical repair

@@ -138,6 +138,25 @@ set TIE_LO_CELL             TIELOx1_ASAP7_75t_R
 set PORT_BUFFER_CELL        BUFx2_ASAP7_75t_R
 
 # ----------------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------------
+
+set SPARE_PREFIX            spare_
+set SPARE_PITCH             20.0
+set SPARE_REACH             10.0
+set SPARE_COVER             14.5
+set SPARE_TIE_CELL          TIELOx1_ASAP7_75t_R
+set SPARE_CELLS {
+  nand2  NAND2xp5_ASAP7_75t_R  2
+  nor2   NOR2xp33_ASAP7_75t_R  2
+  inv    INVx1_ASAP7_75t_R     2
+  buf    BUFx2_ASAP7_75t_R     1
+  aoi21  AOI21xp5_ASAP7_75t_R  1
+  ao22   AO22x1_ASAP7_75t_R    1
+  flop   SDFHx1_ASAP7_75t_R    1
+}
+
+# ----------------------------------------------------------------------------
 # Clock tree and timing repair (ps)
 # ----------------------------------------------------------------------------
 
