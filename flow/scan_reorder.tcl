@@ -13,8 +13,9 @@ proc scan_driver {net} {
   return ""
 }
 
+# Spare flops join no chain
 proc is_scan_flop {inst} {
-  return [string match SDF* [[$inst getMaster] getName]]
+  return [expr {[string match SDF* [[$inst getMaster] getName]] && ![string match $::SPARE_PREFIX* [$inst getName]]}]
 }
 
 # Repair may also have taken a link from an inverter pair

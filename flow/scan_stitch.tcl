@@ -40,7 +40,7 @@ set core_flops   {}
 set fabric_flops {}
 set strays       {}
 foreach inst [$block getInsts] {
-  if {![string match SDF* [[$inst getMaster] getName]]} {
+  if {![string match SDF* [[$inst getMaster] getName]] || [string match $SPARE_PREFIX* [$inst getName]]} {
     continue
   }
   set box  [$inst getBBox]
