@@ -60,6 +60,7 @@ endef
         check-floorplan check-floorplan-fail early-placed \
         scan-sim scan-sim-fail check-vt check-vt-fail check-utilization \
         check-utilization-fail xcheck xcheck-fail check-hold-cells check-hold-cells-fail hold-paths sram-margins \
+        check-spares check-spares-fail \
         test ci ci-function ci-layout ci-gate ci-gate-fail equiv-final signoff ci-flow clean
 
 all: layout
@@ -370,6 +371,38 @@ check-utilization-fail: tech
 	echo "check-utilization-fail: utilization_bad.def rejected as expected"
 
 # ----------------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------------
+
+SPARES_CHECK = $(PYTHON) scripts/check_spares.py --lef-dir $(TECH_DIR)
+SPARES_CASES = $(BUILD_DIR)/cases
+
+check-spares: finish
+	$(SPARES_CHECK) $(LAYOUT_DIR)/7_finish.def
+
+# The check must reject the routed DEF without the clusters of one region,
+# and without one gate of a cluster, and must not pass a DEF that is missing.
+check-spares-fail: finish
+	$(PYTHON) tests/cases/make_spares_bad_def.py $(LAYOUT_DIR)/7_finish.def --out-dir $(SPARES_CASES)
+	@for case in spares_gap spares_short; do \
+	  status=0; \
+	  $(SPARES_CHECK) $(SPARES_CASES)/$$case.def > $(SPARES_CASES)/$$case.log 2>&1 || status=$$?; \
+	  grep "^FAIL" $(SPARES_CASES)/$$case.log | head -n 3; \
+	  if [ $$status -ne 1 ]; then \
+	    echo "check-spares-fail: expected exit 1 on $$case.def, got $$status"; \
+	    exit 1; \
+	  fi; \
+	  echo "check-spares-fail: $$case.def rejected as expected"; \
+	done
+	@status=0; \
+	$(SPARES_CHECK) $(SPARES_CASES)/missing.def || status=$$?; \
+	if [ $$status -eq 0 ]; then \
+	  echo "check-spares-fail: a missing DEF passed"; \
+	  exit 1; \
+	fi; \
+	echo "check-spares-fail: missing DEF refused, exit $$status"
+
+# ----------------------------------------------------------------------------
 # Hold-repair cells
 # ----------------------------------------------------------------------------
 
@@ -437,9 +470,9 @@ xcheck-fail:
 	SIM="$(SIM)" SIM_THREAD_FLAGS="$(SIM_THREAD_FLAGS)" tests/xcheck/lose_reset.sh
 
 OWN_CHECKS = check-layers check-floorplan check-utilization check-vt scan-sim xcheck check-abstract \
-             check-view-sdc check-hold-cells check-layers-fail check-floorplan-fail check-utilization-fail \
-             check-vt-fail scan-sim-fail xcheck-fail check-supply-pins-fail check-abstract-fail \
-             check-view-sdc-fail check-hold-cells-fail
+             check-view-sdc check-hold-cells check-spares check-layers-fail check-floorplan-fail \
+             check-utilization-fail check-vt-fail scan-sim-fail xcheck-fail check-supply-pins-fail \
+             check-abstract-fail check-view-sdc-fail check-hold-cells-fail check-spares-fail
 
 # ----------------------------------------------------------------------------
 # Functional ECO on release 1.1's routed database
@@ -636,7 +669,8 @@ ci: eco-source
 ci-layout:
 	$(MAKE) -j 1 check-layers-fail check-layers views check-supply-pins-fail check-abstract \
 	  check-abstract-fail check-view-sdc check-view-sdc-fail ci-gate ci-gate-fail early-placed \
-	  check-floorplan check-floorplan-fail check-hold-cells check-hold-cells-fail equiv-final
+	  check-floorplan check-floorplan-fail check-hold-cells check-hold-cells-fail check-spares check-spares-fail \
+	  equiv-final
 
 # The frozen design and its ECO are signed off side by side, each with its
 # own configuration and record, since most of a run is the one-core timing
