@@ -60,7 +60,7 @@ endef
         check-floorplan check-floorplan-fail early-placed \
         scan-sim scan-sim-fail check-vt check-vt-fail check-utilization \
         check-utilization-fail xcheck xcheck-fail check-hold-cells check-hold-cells-fail hold-paths sram-margins \
-        check-spares check-spares-fail \
+        check-spares check-spares-fail spares-picture \
         test ci ci-function ci-layout ci-gate ci-gate-fail equiv-final signoff ci-flow clean
 
 all: layout
@@ -117,7 +117,8 @@ early: synth
 
 # Scripts that only read the finished layout stay out of the stage stamps, so
 # that a change to them does not redo the layout.
-READ_ONLY_TCL = flow/check_abstract.tcl flow/hold_paths.tcl flow/write_view_sdc.tcl flow/check_view_sdc.tcl
+READ_ONLY_TCL = flow/check_abstract.tcl flow/hold_paths.tcl flow/write_view_sdc.tcl flow/check_view_sdc.tcl \
+                flow/picture.tcl
 
 # $(call stage,NAME,PREVIOUS DATABASE OR NONE)
 define stage
@@ -401,6 +402,11 @@ check-spares-fail: finish
 	  exit 1; \
 	fi; \
 	echo "check-spares-fail: missing DEF refused, exit $$status"
+
+# Spare cells highlighted over the finished layout, for the run record
+spares-picture: finish
+	DEF=$(LAYOUT_DIR)/7_finish.def PNG=runs/spares.png TECH_DIR=$(TECH_DIR) WIDTH=1000 HIGHLIGHT='spare_*' \
+	  QT_QPA_PLATFORM=offscreen openroad -exit -no_init -no_splash flow/picture.tcl
 
 # ----------------------------------------------------------------------------
 # Hold-repair cells
