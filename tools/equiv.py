@@ -19,6 +19,7 @@ MACROS    = ["fakeram7_64x28", "fakeram7_64x21", "fakeram7_64x256"]
 CLOCKS    = ["clk", "hclk"]
 SCAN_OUT  = "scan_out"
 PHYSICAL  = re.compile(r"^\s*(TAPCELL|FILLER|FILLERx|DECAP)\w*\s", re.M)
+SPARE     = re.compile(r"^[ \t]*[A-Za-z]\w*[ \t]+spare_\w+[ \t]*\([^;]*\);[ \t]*\n", re.M)
 
 
 def fail(message):
@@ -32,13 +33,21 @@ def run(command, **options):
 
 
 # ----------------------------------------------------------------------------
-# Netlist copy without the scan outputs
+# Netlist copy without spare cells and scan outputs
 # ----------------------------------------------------------------------------
+
+# Spare cells drive nothing and have no counterpart in the RTL, so they
+# leave the copy. Their tie nets stay as unread wires.
+def drop_spares(text):
+    text, count = SPARE.subn("", text)
+    print("equiv: %d spare cells deleted from the copy" % count, flush=True)
+    return text
+
 
 def drop_scan_outputs(source, target):
     # The scan outputs become an internal bus: their drivers stay, unread.
     with open(source) as handle:
-        text = handle.read()
+        text = drop_spares(handle.read())
     header = re.search(r"module\s+\w+\s*\((.*?)\);", text, re.S)
     if not header:
         fail("no module header in " + source)
@@ -111,7 +120,8 @@ def main():
     if stitched:
         physical = drop_scan_outputs(arguments.netlist, os.path.join(inputs, "net.v"))
     else:
-        shutil.copyfile(arguments.netlist, os.path.join(inputs, "net.v"))
+        with open(arguments.netlist) as handle, open(os.path.join(inputs, "net.v"), "w") as copy:
+            copy.write(drop_spares(handle.read()))
     hints = []
     if not stitched and os.path.isdir(stages):
         shutil.copytree(stages, os.path.join(inputs, "stages"))
