@@ -11,6 +11,7 @@ import sys
 import tomllib
 
 HOLD_PREFIX   = "hold"
+SPARE_PREFIX  = "spare_"
 SEQUENTIAL    = re.compile(r"^(SDF|DFF|DHL|DLL|ASYNC)")
 CLOCK_GATE    = re.compile(r"^ICG")
 BUS_INDEX     = re.compile(r"(\\?\[\d+\\?\])+$")
@@ -431,12 +432,17 @@ def report_counts(netlist, strings, power, added_watts):
     print_table("Hold cells by master", ["master", "cells"], [[name, count] for name, count in masters.most_common()])
 
     holds = [cell for string in strings for cell in string.cells]
+    spares = [name for name in netlist.design.components if name.startswith(SPARE_PREFIX)]
     hold_area = cell_area(netlist, holds)
+    spare_area = cell_area(netlist, spares)
     all_area = cell_area(netlist, netlist.design.components)
     print_table("Cell area (um2), cells in rows with a signal pin",
-                ["part", "area", "share"],
-                [["hold cells", "%.3f" % hold_area, "%.1f%%" % (100.0 * hold_area / all_area)],
-                 ["all cells", "%.3f" % all_area, "100.0%"]])
+                ["part", "cells", "area", "share"],
+                [["hold cells", len(holds), "%.3f" % hold_area, "%.1f%%" % (100.0 * hold_area / all_area)],
+                 ["spare cells", len(spares), "%.3f" % spare_area, "%.1f%%" % (100.0 * spare_area / all_area)],
+                 ["all cells without spares", "", "%.3f" % (all_area - spare_area),
+                  "%.1f%%" % (100.0 * (all_area - spare_area) / all_area)],
+                 ["all cells", "", "%.3f" % all_area, "100.0%"]])
 
     if power is not None:
         missing = [cell for cell in holds if cell not in power]
