@@ -19,6 +19,7 @@ CHAIN_MAX       = 650
 CORE_CLOCK      = "clk"
 FABRIC_CLOCK    = "hclk"
 SYNC_FIRST      = re.compile(r"stage1_q")
+SPARE_PREFIX    = "spare_"
 REMOVED_LAYERS  = re.compile(r"\b(M8|M9|V7|V8)\b")
 SIGNAL_LAYERS   = ("M2", "M7")
 STRAP_SHARE_MAX = {"M6": 15.0, "M7": 25.0}
@@ -496,7 +497,9 @@ def check_chains(design, masters):
                 return None
         return None
 
-    scan_flops = {name for name, (master_name, _) in design.components.items() if master_name.startswith("SDF")}
+    # Spare flops join no chain
+    scan_flops = {name for name, (master_name, _) in design.components.items()
+                  if master_name.startswith("SDF") and not name.startswith(SPARE_PREFIX)}
     plain_flops = {name for name, (master_name, _) in design.components.items()
                    if re.match(r"DFF|DHL|DLL", master_name)}
     for name in sorted(plain_flops):
