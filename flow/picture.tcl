@@ -25,25 +25,22 @@ foreach file $others {
 }
 read_def $def_file
 
-# Supply straps hide the cells at this scale: show cells, pins and signal wires
+# Supply straps hide the cells at this scale: show cells, pins and signal
+# wires. Highlights exist only in the GUI, so gui::show runs that picture in
+# an offscreen one, in red over macros and cells, without wires, fill or taps.
 if {$pattern eq ""} {
   save_image -width $width \
     -display_option {Nets/Power false} \
     -display_option {Nets/Ground false} \
     $png_file
-  return
+} else {
+  gui::show [list apply {{pattern width png_file} {
+    select -type Inst -name $pattern -highlight 4
+    gui::clear_selections
+    gui::set_display_controls "Nets/*" visible false
+    gui::set_display_controls "Shape Types/Routing/*" visible false
+    gui::set_display_controls "Instances/Physical/*" visible false
+    save_image -width $width $png_file
+    gui::hide
+  }} $pattern $width $png_file] false
 }
-
-# Highlighted instances over macros and cells, without wires. Highlights
-# exist only in the GUI, so gui::show runs the script in an offscreen one.
-gui::show [list apply {{pattern width png_file} {
-  select -type Inst -name $pattern -highlight 0
-  gui::clear_selections
-  save_image -width $width \
-    -display_option {Nets/Power false} \
-    -display_option {Nets/Ground false} \
-    -display_option {Nets/Signal false} \
-    -display_option {Nets/Clock false} \
-    $png_file
-  gui::hide
-}} $pattern $width $png_file] false
