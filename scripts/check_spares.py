@@ -29,7 +29,7 @@ MACRO_HALO    = 1.08
 
 # Top-level sections whose content the check does not need
 SKIPPED       = {"PROPERTYDEFINITIONS", "VIAS", "NONDEFAULTRULES", "REGIONS", "PINS", "PINPROPERTIES",
-                 "SPECIALNETS", "NETS", "SCANCHAINS", "GROUPS", "FILLS", "STYLES", "SLOTS", "BEGINEXT"}
+                 "SPECIALNETS", "NETS", "SCANCHAINS", "GROUPS", "FILLS", "STYLES", "SLOTS"}
 STATEMENTS    = {"VERSION", "DIVIDERCHAR", "BUSBITCHARS", "DESIGN", "UNITS", "DIEAREA", "ROW", "TRACKS",
                  "GCELLGRID", "TECHNOLOGY", "HISTORY", "NAMESCASESENSITIVE"}
 PLACEMENT     = {"PLACED", "FIXED", "COVER"}
@@ -173,7 +173,7 @@ def read_def(path):
                 ended = True
                 continue
             if not pending and words[0] in SKIPPED:
-                for skipped_number, skipped in lines:
+                for _, skipped in lines:
                     if skipped.split() == ["END", words[0]]:
                         break
                 else:
@@ -211,9 +211,8 @@ def read_def(path):
             raise ParseError("the DEF ends inside a statement: %s" % " ".join(pending[:6]))
     if not ended:
         raise ParseError("no END DESIGN")
-    for name in ("COMPONENTS",):
-        if name not in declared:
-            raise ParseError("no %s section" % name)
+    if "COMPONENTS" not in declared:
+        raise ParseError("no COMPONENTS section")
     if design.units is None:
         raise ParseError("no UNITS DISTANCE MICRONS")
     if not design.rows:
