@@ -9,8 +9,9 @@ load_stage 5_route $CORNERS
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 
-proc misses {} {
-  extract_parasitics -ext_model_file $::EXTRACTION_RULES -for_timing
+proc misses {stage} {
+  extract_routed $stage $::LAYOUT_DIR/$stage.spef
+  read_spef $::LAYOUT_DIR/$stage.spef
   set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
   set hold  [sta::time_sta_ui [sta::worst_slack_cmd min]]
   # scan_en is a constant in both modes, so the timer passes over its tree
@@ -43,7 +44,7 @@ proc net_shapes {} {
 # Repair on extracted wires
 # ----------------------------------------------------------------------------
 
-if {[misses]} {
+if {[misses 5_route]} {
   set before [net_shapes]
   set masters {}
   foreach inst [$block getInsts] {
@@ -131,9 +132,9 @@ if {[misses]} {
     error "eco route left $violations violations"
   }
 
-  # Extraction drops the router's patches, so the stage is written first.
+  # Extraction reads the stage's DEF, so the stage is written first.
   write_stage 6_eco
-  misses
+  misses 6_eco
 } else {
   foreach suffix {odb def} {
     file copy -force $LAYOUT_DIR/5_route.$suffix $LAYOUT_DIR/6_eco.$suffix

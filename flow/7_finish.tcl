@@ -56,9 +56,10 @@ write_verilog $LAYOUT_DIR/7_finish.v
 # ----------------------------------------------------------------------------
 
 # The kit has one set of extraction rules, so both corners get the same wires.
-extract_parasitics -ext_model_file $EXTRACTION_RULES
-foreach corner $CORNERS {
-  write_spef $LAYOUT_DIR/7_finish_$corner.spef
+set first [lindex $CORNERS 0]
+extract_routed 7_finish $LAYOUT_DIR/7_finish_$first.spef
+foreach corner [lrange $CORNERS 1 end] {
+  file copy -force $LAYOUT_DIR/7_finish_$first.spef $LAYOUT_DIR/7_finish_$corner.spef
 }
 foreach corner $CORNERS {
   read_spef -corner $corner $LAYOUT_DIR/7_finish_$corner.spef

@@ -166,6 +166,8 @@ set GLOBAL_ROUTE_ADJUSTMENT {M2 0.5 M3 0.3 M4 0.25 M5 0.25 M6 0.25 M7 0.25}
 set DETAILED_ROUTE_ITERS    64
 set FILL_CELLS              {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
 set EXTRACTION_RULES        $PLATFORM_DIR/rcx_patterns.rules
+set EXTRACTION_MODEL_INDEX  0
+set EXTRACTION_EXE          [expr {[info exists ::env(EXTRACTION_EXE)] ? $::env(EXTRACTION_EXE) : "openroad"}]
 
 # ----------------------------------------------------------------------------
 # Tool hooks
@@ -241,9 +243,7 @@ proc write_stage {stage} {
   write_def $::LAYOUT_DIR/$stage.def
 }
 
-# The kit's values, for the layers that the seven-layer stack keeps. The
-# technology LEF gives the cuts no resistance, so extraction takes each via's
-# from the same file (kilohms there, ohms in the database).
+# The kit's values, for the layers that the seven-layer stack keeps.
 proc set_layer_parasitics {} {
   set tech [[ord::get_db] getTech]
   set handle [open $::PLATFORM_DIR/setRC.tcl]
@@ -251,16 +251,41 @@ proc set_layer_parasitics {} {
     if {![regexp {^\s*set_(layer|wire)_rc} $line]} {
       continue
     }
-    set kind ""
     if {[regexp {\-(layer|via)\s+(\S+)} $line -> kind layer] && [$tech findLayer $layer] eq "NULL"} {
       continue
     }
     eval $line
-    if {$kind eq "via" && [regexp {\-resistance\s+(\S+)} $line -> kilohms]} {
+  }
+  close $handle
+  set_cut_resistances
+}
+
+# The technology LEF gives the cuts no resistance, so extraction takes each
+# via's from the kit's file (kilohms there, ohms in the database), as the
+# sign-off does: V1 to V3 17.2, V4 and V5 11.8, V6 8.2.
+proc set_cut_resistances {} {
+  set tech [[ord::get_db] getTech]
+  set handle [open $::PLATFORM_DIR/setRC.tcl]
+  foreach line [split [read $handle] \n] {
+    if {[regexp {^\s*set_layer_rc\s+\-via\s+(\S+).*\-resistance\s+(\S+)} $line -> layer kilohms]
+        && [$tech findLayer $layer] ne "NULL"} {
       [$tech findLayer $layer] setResistance [expr {$kilohms * 1000.0}]
     }
   }
   close $handle
+}
+
+# The router's own extractor disagreed with the sign-off's on the same
+# layout (11% more capacitance in total, 21% more on the median net) under
+# every option that was tried (tools/README.rst), so the routed DEF is
+# extracted in OpenRCX with the sign-off's rules, model and cut resistances.
+proc extract_routed {stage spef} {
+  file delete $spef
+  exec env LAYOUT_HOOKS= EXTRACT_DEF=$::LAYOUT_DIR/$stage.def EXTRACT_SPEF=$spef \
+    $::EXTRACTION_EXE -exit -no_init -no_splash $::FLOW_DIR/extract.tcl >@ stdout 2>@ stderr
+  if {![file exists $spef]} {
+    error "extraction of $stage wrote no parasitics"
+  }
 }
 
 proc load_stage {previous corners} {
