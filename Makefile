@@ -59,7 +59,7 @@ endef
         check-view-sdc check-view-sdc-steps check-view-sdc-fail check-view-sdc-fail-steps \
         check-floorplan check-floorplan-fail early-placed \
         scan-sim scan-sim-fail check-vt check-vt-fail check-utilization \
-        check-utilization-fail xcheck xcheck-fail check-hold-cells check-hold-cells-fail hold-paths sram-margins \
+        check-utilization-fail xcheck xcheck-fail check-hold-cells check-hold-cells-fail hold-paths sram-margins slack-stages compare-spef \
         test ci ci-function ci-layout ci-gate ci-gate-fail equiv-final signoff ci-flow clean
 
 all: layout
@@ -116,7 +116,8 @@ early: synth
 
 # Scripts that only read the finished layout stay out of the stage stamps, so
 # that a change to them does not redo the layout.
-READ_ONLY_TCL = flow/check_abstract.tcl flow/hold_paths.tcl flow/write_view_sdc.tcl flow/check_view_sdc.tcl
+READ_ONLY_TCL = flow/check_abstract.tcl flow/hold_paths.tcl flow/write_view_sdc.tcl flow/check_view_sdc.tcl \
+                flow/corner_slack.tcl
 
 # $(call stage,NAME,PREVIOUS DATABASE OR NONE)
 define stage
@@ -426,6 +427,40 @@ hold-paths: finish
 	exit $$status
 	$(HOLD_CELLS) --paths-func $(HOLD_DIR)/paths_func.tsv --paths-shift $(HOLD_DIR)/paths_shift.tsv \
 	  $(LAYOUT_DIR)/7_finish.def | tee $(HOLD_DIR)/hold_cells.txt
+
+# ----------------------------------------------------------------------------
+# Slack by stage
+# ----------------------------------------------------------------------------
+
+# Worst setup and hold of each stage, mode and corner, one corner a session:
+# placement and the tree on the placement estimate, global route on its own
+# estimate, and the finished layout on its extracted parasitics. The stages
+# are read as they lie, so a missing one fails.
+SLACK_STAGES ?= 2_place 3_cts 4_groute 7_finish
+SLACK_DIR     = $(LAYOUT_DIR)/slack
+
+slack-stages:
+	mkdir -p $(SLACK_DIR)
+	@for stage in $(SLACK_STAGES); do \
+	  for corner in $(VIEW_CORNERS); do \
+	    for mode in $(VIEW_MODES); do \
+	      spef=""; \
+	      if [ $$stage = 7_finish ]; then spef=$(LAYOUT_DIR)/7_finish_$$corner.spef; fi; \
+	      log=$(SLACK_DIR)/$${stage}_$${corner}_$$mode.log; \
+	      SLACK_STAGE=$$stage SLACK_CORNER=$$corner SLACK_SDC=constraints/$(DESIGN)_$$mode.sdc \
+	        SLACK_SPEF=$$spef SLACK_DIR=$(SLACK_DIR) $(PNR) flow/corner_slack.tcl > $$log 2>&1 || { tail -n 5 $$log; exit 1; }; \
+	      grep "^corner slack:" $$log || exit 1; \
+	    done; \
+	  done; \
+	done
+
+# Net capacitance of the flow's slow-corner parasitics against another
+# extraction of the same layout, such as the sign-off's
+COMPARE_SPEF ?= $(SIGNOFF_REPORTS)/parasitics/SS.spef
+
+compare-spef:
+	$(PYTHON) scripts/compare_spef.py --def $(LAYOUT_DIR)/7_finish.def \
+	  $(LAYOUT_DIR)/7_finish_slow.spef $(COMPARE_SPEF) | tee $(LAYOUT_DIR)/compare_spef.txt
 
 # Four-state runs of the bench around each reset: no control output unknown
 xcheck:
