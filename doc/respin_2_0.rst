@@ -77,14 +77,19 @@ pin onto an ``hclk`` net in metal and accepts an unbalanced clock there.
 
 Spares are made by a scripted stage after global placement and before the
 scan chains are stitched. Cluster centres lie on a square grid of 20 um
-pitch over the core, starting half a pitch (10 um) from the core's
-south-west corner. A centre that falls inside a macro or its halo is
-dropped, so that no cluster crowds a macro's pin edge, where the input hold
-buffers are placed. Each cluster's cells are placed close around its centre and
+pitch, centred on the core, so that the outer centres lie about half a
+pitch inside its edges. A grid point whose 20 um square touches no macro or
+halo keeps its place. The others start at the nearest free row space and
+may move up to 10 um, one at a time, to cover what the fixed points leave
+(every row point within 14.5 um of a centre, which leaves room for
+legalization), and a centre that then covers nothing new is dropped. Each cluster's cells are placed close around its centre and
 legalized with the rest of the design. Gates and tie cells are
 ``dont_touch``, so that no repair step resizes, removes or buffers them.
-The flops are not ``dont_touch``, because the tree builder must connect
+The flops are not ``dont_touch``, because the clock tree stage must connect
 their clock pins, and no repair step touches a flop whose output is open.
+Taken as sinks by the tree builder, the spare flops reshaped the tree and
+cost hold cells, so they are held off it and hung on the nearest ungated
+leaf clock net once the tree stands, as the SRAM clock pins are.
 The scan stitching and the reorder skip every ``spare_`` instance.
 
 At a 20 um pitch, every point of the standard-cell area lies within 14.1 um

@@ -1135,10 +1135,11 @@ SRAM read, setup               240 ps, 55 ps    None, the kit has typical
 ==============
 
 Spare cells let a later fix be made in the metal and via layers alone. They
-are placed in clusters whose centres lie on a square grid of 20 um pitch,
-starting 10 um from the core's south-west corner. A centre that falls inside
-a macro or its halo is dropped, so every point of the standard-cell area lies
-within 15 um of a cluster. Each cluster holds the following cells, all RVT.
+are placed in clusters whose centres lie on a square grid of 20 um pitch
+over the core. Centres near a macro move up to 10 um to cover the rows that
+the others leave, or are dropped, so that every point of the standard-cell
+area lies within 15 um of a cluster. Each cluster holds the following
+cells, all RVT.
 
 ============================  =====  ==========================================
 Cell                          Count  Use in a fix
@@ -1156,8 +1157,9 @@ Cell                          Count  Use in a fix
 The library has no 2-to-1 multiplexer cell, so ``AO22x1`` with one of the
 cluster's inverters on the select serves as one. Every input of a cluster,
 the flop's ``D``, ``SI`` and ``SE`` included, is tied to the cluster's own
-tie cell, and every output is open. The flop's clock pin is on the core
-clock tree, so a fix finds it clocked and balanced. Names start with
+tie cell, and every output is open. The flop's clock pin is on the nearest
+ungated leaf net of the ``clk`` tree, so a fix finds it clocked with that
+leaf's registers. Names start with
 ``spare_``, followed by the cluster's column and row and the cell's kind
 (``spare_c03_r07_nand2_1``). The gates and tie cells are ``dont_touch``, so
 no repair step resizes, moves or buffers them.
