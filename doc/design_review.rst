@@ -432,8 +432,11 @@ on a machine of the documented kind.
        pin edge, where the input hold buffers go, and doubles the spare
        density in the data channel.
      - Medium
-     - A centre inside a macro or its halo is dropped. Coverage is held by
-       the check below.
+     - A centre near a macro moves only as far as the rows left bare by the
+       fixed centres need, and is dropped if it covers nothing new. The
+       data channel, 22 um wide, keeps two clusters in each 20 um of height
+       (about 1 um2 of cells in 440 um2), and coverage is held by the check
+       below.
      - ``make check-spares``
    * - F5
      - The cluster has 11 cells, not 12, and the cluster count did not
@@ -445,7 +448,8 @@ on a machine of the documented kind.
      - With the grid on multiples of 20 um from the core corner, points on
        the east and north edges lie 16 to 18 um from a cluster.
      - Low
-     - The grid starts half a pitch from the south-west corner.
+     - The grid is centred on the core, so its outer centres lie about half
+       a pitch inside the edges.
      - ``make check-spares``
    * - F7
      - The distance target said "any point", which a macro's centre cannot
