@@ -277,8 +277,9 @@ proc set_cut_resistances {} {
 
 # The router's own extractor disagreed with the sign-off's on the same
 # layout (11% more capacitance in total, 21% more on the median net) under
-# every option that was tried (tools/README.rst), so the routed DEF is
-# extracted in OpenRCX with the sign-off's rules, model and cut resistances.
+# every option that was tried ("Tools", section Steps), so the routed DEF
+# is extracted in OpenRCX with the sign-off's rules, model and cut
+# resistances.
 proc extract_routed {stage spef} {
   file delete $spef
   exec env LAYOUT_HOOKS= EXTRACT_DEF=$::LAYOUT_DIR/$stage.def EXTRACT_SPEF=$spef \

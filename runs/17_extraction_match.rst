@@ -35,9 +35,9 @@ rules with different models of neighbours and surrounding layers. Rules
 file, model index, via resistance and coupling threshold were the same on
 both sides. The router's extractor takes options for context depth,
 coupling reach, threshold, engine version and more. About a dozen option
-sets left its result unchanged, and of the 21 that changed it
-(tools/README.rst) the two that met both capacitance bars read the worst
-setup 3.4 to 7.1 ps more optimistic than the sign-off.
+sets left its result unchanged, and of the 21 that changed it ("Tools",
+section Steps) the two that met both capacitance bars read the worst setup
+3.4 to 7.1 ps more optimistic than the sign-off.
 
 The reference SPEF first given with the layout, with 89,711 nets and
 184.91 pF, is of another layout. It names 17,453 hold cells, release 1.0's
