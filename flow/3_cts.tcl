@@ -27,6 +27,22 @@ foreach inst [$block getInsts] {
 }
 
 # ----------------------------------------------------------------------------
+# Spare flops off the tree builder
+# ----------------------------------------------------------------------------
+
+# Balanced as sinks, the 91 spare flops reshaped the tree and cost about 800
+# hold cells in one trial; hung on the nearest ungated leaf once the tree
+# stands, they are clocked with that leaf's registers.
+set spare_flops {}
+foreach inst [$block getInsts] {
+  if {[string match ${SPARE_PREFIX}* [$inst getName]] && [[$inst getMaster] isSequential]} {
+    set iterm [$inst findITerm CLK]
+    lappend spare_flops [list $iterm [$iterm getNet]]
+    $iterm disconnect
+  }
+}
+
+# ----------------------------------------------------------------------------
 # Clock trees
 # ----------------------------------------------------------------------------
 
@@ -237,6 +253,49 @@ foreach entry $hung {
   puts [format "sram clock: %s from %s, arrival %.1f ps slow, %.1f ps fast" [[$iterm getInst] getName] \
     [[[$buffer findITerm A] getNet] getName] {*}[arrivals [[$iterm getInst] getName]/clk]]
 }
+
+# ----------------------------------------------------------------------------
+# Spare flops onto the register tree
+# ----------------------------------------------------------------------------
+
+# The nearest register clock pin on a buffered net that the spare's old
+# clock net reaches through buffers alone, so no clock gate stops it
+foreach entry $spare_flops {
+  lassign $entry iterm old_net
+  set box [$iterm getBBox]
+  set x   [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y   [expr {([$box yMin] + [$box yMax]) / 2}]
+  set ranked {}
+  foreach feed $feeds {
+    lassign $feed net places
+    set nearest ""
+    foreach {pin px py} $places {
+      if {![string match */CLK $pin]} {
+        continue
+      }
+      set distance [expr {abs($px - $x) + abs($py - $y)}]
+      if {$nearest eq "" || $distance < $nearest} {
+        set nearest $distance
+      }
+    }
+    if {$nearest ne ""} {
+      lappend ranked [list $nearest $net]
+    }
+  }
+  set leaf ""
+  foreach candidate [lsort -integer -index 0 $ranked] {
+    if {[reaches [lindex $candidate 1] $old_net]} {
+      set leaf [lindex $candidate 1]
+      break
+    }
+  }
+  if {$leaf eq ""} {
+    error "no ungated clock net for [[$iterm getInst] getName]"
+  }
+  $iterm connect $leaf
+}
+puts "spare flops hung on the register tree: [llength $spare_flops]"
+estimate_parasitics -placement
 
 # ----------------------------------------------------------------------------
 # Scan chains by leaf clock net

@@ -168,12 +168,23 @@ set SRAM_CLOCK_BUFFER       BUFx12f_ASAP7_75t_R
 set SRAM_CLOCK_DELAY        {45 20}
 set SRAM_CLOCK_REACH        80
 set SETUP_SLACK_MARGIN      0
-set ECO_SETUP_SLACK_MARGIN  15
-set ECO_HOLD_SLACK_MARGIN   15
 set ECO_PAD_CELL            BUFx2_ASAP7_75t_R
 set ECO_PAD_SETUP_COST      55
 set ECO_PAD_ROUNDS          4
-set HOLD_SLACK_MARGIN       10
+
+# Hold margins. The ECO stage repairs on the sign-off's own extraction, with
+# which the flow's hold agreed within 0.7 ps on release 1.1's layout (run
+# 17), so it keeps the +5 ps target and 1 ps for that gap. The tree and
+# global-route stages repair on estimates that read single ends 6.6 and
+# 8.1 ps too optimistic at the 99th percentile and the worst end 4 to 7 ps too
+# pessimistic; they aim at the target alone and leave the rest to the ECO
+# stage, since their 10 ps cost about 2,000 hold cells more (run 18).
+set HOLD_SLACK_MARGIN       5
+set ECO_HOLD_SLACK_MARGIN   6
+
+# The flow's setup agreed within 0.2 ps in the functional mode (run 17), so
+# the ECO stage aims at the +15 ps target.
+set ECO_SETUP_SLACK_MARGIN  15
 set HOLD_REPAIR_OPTIONS     {}
 set SLEW_MARGIN             10
 set CAP_MARGIN              10

@@ -45,14 +45,15 @@ if {$violations != 0} {
   error "eco route left $violations violations, listed in $drc_report"
 }
 
-# Extraction drops the router's patches, so the stage is written first.
+# Extraction reads the stage's DEF, so the stage is written first.
 write_stage eco_3_route
 
 # ----------------------------------------------------------------------------
 # Reports
 # ----------------------------------------------------------------------------
 
-extract_parasitics -ext_model_file $EXTRACTION_RULES -for_timing
+extract_routed eco_3_route $LAYOUT_DIR/eco_3_route.spef
+read_spef $LAYOUT_DIR/eco_3_route.spef
 report_worst_slack -max
 report_worst_slack -min
 report_tns -max

@@ -17,8 +17,9 @@ foreach name $new_cells {
   dict set is_new $name 1
 }
 
-proc misses {} {
-  extract_parasitics -ext_model_file $::EXTRACTION_RULES -for_timing
+proc misses {stage} {
+  extract_routed $stage $::LAYOUT_DIR/$stage.spef
+  read_spef $::LAYOUT_DIR/$stage.spef
   set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
   set hold  [sta::time_sta_ui [sta::worst_slack_cmd min]]
   unset_case_analysis [get_ports scan_en]
@@ -50,7 +51,7 @@ proc net_pins {} {
 
 # Start cells are held as they are, so repair can only size the new cells and
 # buffer their nets. Buffers it adds join the new cells.
-if {[misses]} {
+if {[misses eco_3_route]} {
   set before [net_pins]
   set start  {}
   foreach inst [$block getInsts] {
@@ -185,7 +186,7 @@ if {[misses]} {
 # The finish stage of the flow takes the database on from here.
 write_stage eco_4_repair
 write_stage 6_eco
-misses
+misses eco_4_repair
 
 # ----------------------------------------------------------------------------
 # Reports
