@@ -425,14 +425,11 @@ spares-picture: finish
 sram-margins: finish
 	$(PNR) scripts/sram_pin_margins.tcl 2>&1 | tee $(LAYOUT_DIR)/sram_margins.log | grep "^sram margins\|^  "
 
-# Counts against the targets of at most 3,000 hold cells on strings into scan
-# inputs and 6,000 in all; HOLD_POWER may name the power table of a sign-off
-# run on the same layout
-HOLD_DIR        = $(BUILD_DIR)/hold
-HOLD_POWER     ?=
-HOLD_CELLS      = $(PYTHON) scripts/hold_cells.py --lef-dir $(TECH_DIR) --limits signoff/$(DESIGN).limits.toml \
-                    $(if $(HOLD_POWER),--power $(HOLD_POWER))
-HOLD_LIMITS     = --max-si 3000 --max-total 6000
+# Counts against release 2.0's targets of at most 1,000 hold cells on strings
+# into scan inputs and 2,600 in all, and of release 1.2's cell area without
+# the spare cells; HOLD_POWER may name the power table of a sign-off run on
+# the same layout
+HOLD_LIMITS     = --max-si 1000 --max-total 2600 --max-area 12306
 
 check-hold-cells: finish
 	$(HOLD_CELLS) $(HOLD_LIMITS) $(LAYOUT_DIR)/7_finish.def

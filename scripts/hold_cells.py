@@ -596,6 +596,7 @@ def main():
     parser.add_argument("--limits", help="limits TOML whose power.macro_mw the sign-off adds to the table")
     parser.add_argument("--max-si", type=int, help="most hold cells allowed on strings that end at SI")
     parser.add_argument("--max-total", type=int, help="most hold cells allowed in all")
+    parser.add_argument("--max-area", type=float, help="most cell area allowed without the spare cells, um2")
     parser.add_argument("--sinks", help="write the strings' sinks for flow/hold_paths.tcl to this file")
     parser.add_argument("--paths-func", help="timing table of the functional mode from flow/hold_paths.tcl")
     parser.add_argument("--paths-shift", help="timing table of the shift mode from flow/hold_paths.tcl")
@@ -619,6 +620,7 @@ def main():
         power, added = read_power(arguments.power, arguments.limits) if arguments.power else (None, 0.0)
         print("hold_cells: %s" % arguments.def_file)
         total, scan = report_counts(netlist, strings, power, added)
+        area = cell_area(netlist, [name for name in netlist.design.components if not name.startswith(SPARE_PREFIX)])
         if arguments.sinks:
             write_sinks(arguments.sinks, strings)
         if arguments.paths_func:
@@ -638,6 +640,12 @@ def main():
             over = True
         else:
             print("hold_cells: %d hold cells %s, limit %d" % (count, label, limit))
+    if arguments.max_area is not None:
+        if area > arguments.max_area:
+            print("hold_cells: cell area without spares %.1f um2, over the limit of %.1f um2" % (area, arguments.max_area))
+            over = True
+        else:
+            print("hold_cells: cell area without spares %.1f um2, limit %.1f um2" % (area, arguments.max_area))
     sys.exit(1 if over else 0)
 
 
