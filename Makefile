@@ -726,6 +726,7 @@ ci-layout:
 	$(MAKE) -j 1 check-layers-fail check-layers views check-supply-pins-fail check-abstract \
 	  check-abstract-fail check-view-sdc check-view-sdc-fail ci-gate ci-gate-fail early-placed \
 	  check-floorplan check-floorplan-fail check-hold-cells check-hold-cells-fail check-spares check-spares-fail \
+	  check-vt check-vt-fail \
 	  equiv-final
 
 # Each configuration is signed off in turn, the block first and then an ECO
