@@ -39,8 +39,8 @@ sets left its result unchanged, and of the 21 that changed it ("Tools",
 section Steps) the two that met both capacitance bars read the worst setup
 3.4 to 7.1 ps more optimistic than the sign-off.
 
-The reference SPEF first given with the layout, with 89,711 nets and
-184.91 pF, is of another layout. It names 17,453 hold cells, release 1.0's
+An older sign-off SPEF kept in the build folder, with 89,711 nets and
+184.91 pF, turned out to be of another layout. It names 17,453 hold cells, release 1.0's
 count, against release 1.1's 3,566, so that most of its 14,193 further nets
 belong to the 13,887 further hold cells. Only 48,880 of the 74,608 nets
 that both files name have the same pins in both. Every figure below uses the sign-off's extraction of
@@ -169,11 +169,11 @@ Finish, OpenRCX               +18.9   +9.3
 =======================
 
 - The margins above are from one layout and from the worst end and the
-  1st and 99th percentiles of one set of ends. They were not set in the
-  settings, and no layout was built with them.
-- The ECO flow (``flow/eco``) still extracts with the router's own engine
-  in its route and repair stages. Its finish runs through the flow's finish
-  stage, so its SPEF files are now OpenRCX's.
+  1st and 99th percentiles of one set of ends. The margins that the flow
+  uses were then set from trials on release 2.0's layout ("Run 18: base
+  layout of release 2.0 and its trials").
+- The ECO flow (``flow/eco``) extracted with the router's own engine in its
+  route and repair stages until it was moved to OpenRCX after this run.
 - The 6.1 ps between the timers on the shift-mode crossing bound of the
   rebuilt layout was not traced further.
 - Setup-side percentiles rest on 19 ends under 30 ps and are left out.
