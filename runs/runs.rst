@@ -39,6 +39,8 @@ Run   Commit    Stage    WNS (ps)   TNS (ps)   Hold (ps)   Overflow   DRC   Area
 14    b620a24   ECO      +15.9      0          +13.5       0          0     12,470       14_eco_debug_masks.rst
 15    b620a24   ECO      +15.9      0          +13.5       0          0     12,470       Release 1.2 note
 16    b620a24   ECO      +15.9      0          +13.5       0          0     12,470       Release 1.2 note
+17    9b333a0   finish   +20.5      0          +10.5       0          0     12,451       17_extraction_match.rst
+18    51ca022   finish   +16.3      0          +5.6        0          0     12,557       18_respin_layout.rst
 ====  ========  =======  =========  =========  ==========  =========  ====  ===========  ============================
 
 Run 1 ran the flow scripts by hand on the netlist of commit 91cba89, before
@@ -77,3 +79,12 @@ record compared) and for ``macro_op_cache-eco`` (29 passed, its record
 written). Run 16 is release 1.2: ``signoff run
 signoff/macro_op_cache_eco.toml --release`` on the build that run 15 left
 ("Macro-op cache: release 1.2").
+
+Run 17 extracted release 1.1's routed database anew in OpenRCX with the
+sign-off's rules and cut resistances, and compared the flow's parasitics
+and timing with the sign-off's on that layout; its figures are the flow's
+timer on the new extraction. Run 18 is release 2.0's base layout, built
+from the merged RTL with spare cells, the buffers ahead of clock gates
+taken out and the hold margins set from run 17, with its trials. Its area
+includes the 91.5 um2 of spare cells.
+
