@@ -255,6 +255,18 @@ foreach names $group_names {
       set values [lmap field $fields {dict get $path $field}]
       puts $handle [join [concat [list path $names $group $direction $delay] $values] \t]
     }
+
+    # The wrapper's worst path through each port, so that the flat's worst
+    # port can be compared with itself when the two sides' worst ports differ
+    if {$side eq "abstract"} {
+      foreach port $ports {
+        dict for {group path} [worst_paths $direction $delay [list $port]] {
+          dict set path inside 0.0
+          set values [lmap field $fields {dict get $path $field}]
+          puts $handle [join [concat [list port $names $group $direction $delay] $values] \t]
+        }
+      }
+    }
   }
 }
 close $handle
@@ -270,7 +282,7 @@ if {$side eq "abstract"} {
 # ----------------------------------------------------------------------------
 
 proc read_results {file} {
-  set results [dict create ports {} paths {}]
+  set results [dict create ports {} paths {} by_port {}]
   set handle [open $file]
   foreach line [split [string trimright [read $handle] \n] \n] {
     set columns [split $line \t]
@@ -281,6 +293,11 @@ proc read_results {file} {
     set path [dict create]
     foreach field $::fields value [lrange $columns 5 end] {
       dict set path $field $value
+    }
+    if {[lindex $columns 0] eq "port"} {
+      set port [dict get $path [expr {[lindex $columns 3] eq "in" ? "start" : "end"}]]
+      dict set results by_port [concat [lrange $columns 1 4] [list $port]] $path
+      continue
     }
     dict set results paths [lrange $columns 1 4] $path
   }
@@ -300,6 +317,7 @@ if {![file exists $abstract_file]} {
 set from_view  [read_results $abstract_file]
 set from_block [read_results $results_file]
 set abstract   [dict get $from_view paths]
+set by_port    [dict get $from_view by_port]
 set flat       [dict get $from_block paths]
 
 set failures {}
@@ -349,6 +367,14 @@ foreach key $keys {
   }
   set from_abstract [dict get $abstract $key]
   set from_flat     [dict get $flat $key]
+
+  # Ports whose clock paths share more or less with the reference register
+  # differ in CRPR, so the two sides' worst ports can differ; the flat's
+  # worst port is then compared with the wrapper's path through that port.
+  set port [dict get $from_flat [expr {$direction eq "in" ? "start" : "end"}]]
+  if {[dict exists $by_port [concat $key [list $port]]]} {
+    set from_abstract [dict get $by_port [concat $key [list $port]]]
+  }
 
   # A later launch costs setup slack and gives hold slack, a later capture the
   # reverse. The pessimism taken back raises both.
