@@ -429,6 +429,10 @@ sram-margins: finish
 # into scan inputs and 2,600 in all, and of release 1.2's cell area without
 # the spare cells; HOLD_POWER may name the power table of a sign-off run on
 # the same layout
+HOLD_DIR        = $(BUILD_DIR)/hold
+HOLD_POWER     ?=
+HOLD_CELLS      = $(PYTHON) scripts/hold_cells.py --lef-dir $(TECH_DIR) --limits signoff/$(DESIGN).limits.toml \
+                    $(if $(HOLD_POWER),--power $(HOLD_POWER))
 HOLD_LIMITS     = --max-si 1000 --max-total 2600 --max-area 12306
 
 check-hold-cells: finish
