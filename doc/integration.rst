@@ -883,3 +883,48 @@ The worst setup path of release 1.2 runs from ``fetch_vaddr[7]`` to the
 address of the tag macro of way 1, a release 1.1 path whose input net now
 also feeds the new logic. The figures come from run 14 ("Run 14:
 functional ECO of the crack mask read").
+
+12 Spare cells and metal-only fixes
+===================================
+
+Release 2.0 carries 91 clusters of spare cells, 1,001 cells in all, so that
+a later fix can be made in the metal and via layers alone ("Macro-op cache:
+design specification", section 15). Each cluster holds two ``NAND2xp5``,
+two ``NOR2xp33``, two ``INVx1``, one ``BUFx2``, one ``AOI21xp5``, one
+``AO22x1`` and one ``SDFHx1``, all RVT, and a ``TIELOx1`` that holds every
+input of the cluster low. Every point of the standard-cell area lies within
+15 um of a cluster centre (14.67 um at most in run 18), and ``make
+check-spares`` holds the routed DEF to it. The spares take 91.5 um2 and are
+counted in the placed cells, never in the hold-repair cells. The picture
+``runs/spares.png`` shows their places.
+
+A cluster is found by name: ``spare_cCC_rRR_KIND_N``, where ``CC`` and
+``RR`` are the column and row of its grid point (20 um pitch, counted from
+the south-west) and ``KIND`` is ``nand2``, ``nor2``, ``inv``, ``buf``,
+``aoi21``, ``ao22``, ``flop`` or ``tie``. The flop's clock pin is on the
+nearest ungated leaf net of the ``clk`` tree. A metal-only fix proceeds as
+follows.
+
+1. The fix is written as a patch to the RTL and proved on a copy, as for a
+   functional ECO, and the gates it needs are mapped onto spare kinds near
+   the logic that it changes.
+2. Each spare input that the fix uses is cut from its cluster's tie net and
+   joined to its new net, and each output used is taken to its load. The
+   tie cell stays, with the inputs that the fix leaves on it.
+3. The touched nets are rerouted on the metal and via layers. No cell is
+   added, moved or resized, and no fill cell moves, so the sign-off's
+   ``[frozen]`` table can keep ``base_layers``.
+4. A spare flop that a fix uses must join a scan chain in the same fix:
+   ``SE`` to ``scan_en``, ``SI`` from the previous element's output, and the
+   next element's ``SI`` from the spare's ``QN``. ``SDFHx1`` has only an
+   inverted output, so the chain's polarity after it changes, and the chain
+   list that the scan shift simulation reads must follow.
+5. The fabric clock has no spare flop of its own. A fabric fix that needs
+   one moves a spare flop's clock pin onto an ``hclk`` net in metal and
+   accepts an unbalanced clock, which the 2.5 ns period allows.
+
+The ECO stages of ``flow/eco`` take the start database and the patch set as
+make variables (``ECO_START``, ``ECO_PATCHES``, ``ECO_CHANGES``,
+``ECO_TOML``), so a functional ECO on release 2.0 reuses them. They import
+new cells, so a metal-only fix needs stages of its own that connect spares
+instead.

@@ -60,7 +60,7 @@ detailed_placement
 
 # Clock wires are priced as the layer they route on, not the kit's default
 set_wire_rc -clock -layer $CLOCK_WIRE_LAYER
-clock_tree_synthesis -root_buf $CTS_ROOT_BUFFER -buf_list $CTS_BUF_LIST -max_skew $CTS_MAX_SKEW
+clock_tree_synthesis -root_buf $CTS_ROOT_BUFFER -buf_list $CTS_BUF_LIST -max_skew $CTS_MAX_SKEW -max_slew $CTS_MAX_SLEW
 repair_clock_nets
 
 # ----------------------------------------------------------------------------

@@ -163,6 +163,12 @@ set SPARE_CELLS {
 set CTS_ROOT_BUFFER         BUFx12f_ASAP7_75t_R
 set CTS_BUF_LIST            {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
 set CTS_MAX_SKEW            30
+
+# Leaves aim at 50 ps at the registers, slow corner, where the builder's own
+# aim was 37.5 ps. The 60 ps limit holds at the typical corner, and the
+# looser aim takes about 90 buffers out of the tree, which brought the
+# block's power under release 1.2's 129.78 mW (run 18, trial h).
+set CTS_MAX_SLEW            50
 set CLOCK_GATE_PATTERN      ICG*
 set SRAM_CLOCK_BUFFER       BUFx12f_ASAP7_75t_R
 set SRAM_CLOCK_DELAY        {45 20}
