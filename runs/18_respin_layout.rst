@@ -36,6 +36,8 @@ d      a with spares, spare flops as tree sinks     +14.6   +14.8   4,493  1,034
 e      d, spare flops hung after the tree           +14.5   +14.5   3,656  n/a
 f      b, spares as e, OpenRCX, margins 10/15 ps    +15.5   +13.8   4,235  1,342
 g      f, margins 5 and 6 ps                        +16.3   +5.6    2,180  100
+h      g, tree leaves aim at 50 ps of slew          +16.5   +6.0    2,273  n/a
+i      g, power recovery in the ECO stage           +11.1   +1.5    n/a    n/a
 =====  ===========================================  ======  ======  =====  ======
 
 The buffers ahead of clock gates (b) cost 320 hold cells in a. Each of them
@@ -57,11 +59,33 @@ now reads against the real parasitics and buys about 2,000 hold cells
 falls to 2,180 and the flow's worst hold reads +5.6 ps. The basis of each
 margin is stated in the flow's settings.
 
+The sign-off's power check on g read 130.39 mW against the goal of 129.78
+mW, release 1.2's figure (``signoff run ... --only
+structure,slack,electrical,power,goals``; setup +16.6 ps and hold +5.4 ps
+passed). The same check on release 1.2's ECO database split the
+difference by instance: the clock tree's buffers drew 0.74 mW more, the
+spare flops 0.12 mW, and the rest of the logic 0.25 mW less. The tree of g
+holds 2,034 buffers against 1,922 in release 1.1's tree for the same
+16,236 sinks, because the builder's leaves aim at 37.5 ps of slew and the
+new placement spread the registers differently. Two fixes were tried. Power
+recovery after the ECO stage's repair (i) resized 4,899 cells, which
+rerouted 9,470 nets and left the flow's setup at +11.1 ps and hold at
++1.5 ps, so it was dropped. Leaves aimed at 50 ps at the slow corner (h),
+still under the 60 ps limit at the typical corner, took 93 buffers out of
+the tree, and the sign-off's power check read 129.31 mW.
+
+::
+
+    g:  figures: power_mw=130.39 period_ns=0.909 setup_slack_ns=0.016625 hold_slack_ns=0.005444
+        fail power_mw: 130.39 (at most 129.78)
+    h:  figures: power_mw=129.31
+
 3 Result
 ========
 
-Trial g at commit 51ca022 (the same DEF at 0c2dea3, md5 542cc472) gives
-the following figures.
+Trial h is the layout of the release. Its figures are given in
+"Macro-op cache: release 2.0". Trial g at commit 51ca022 (the same DEF at
+0c2dea3, md5 542cc472) gave the following figures.
 
 =====================================  ====================================
 Figure                                 Trial g
