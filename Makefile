@@ -60,7 +60,7 @@ endef
         check-floorplan check-floorplan-fail early-placed \
         scan-sim scan-sim-fail check-vt check-vt-fail check-utilization \
         check-utilization-fail xcheck xcheck-fail check-hold-cells check-hold-cells-fail hold-paths sram-margins \
-        check-spares check-spares-fail spares-picture slack-stages compare-spef \
+        check-spares check-spares-fail spares-picture slack-stages compare-spef clock-slew \
         test ci ci-function ci-layout ci-gate ci-gate-fail equiv-final signoff ci-flow clean
 
 all: layout
@@ -127,7 +127,7 @@ early: synth
 # Scripts that only read the finished layout stay out of the stage stamps, so
 # that a change to them does not redo the layout.
 READ_ONLY_TCL = flow/check_abstract.tcl flow/hold_paths.tcl flow/write_view_sdc.tcl flow/check_view_sdc.tcl \
-                flow/picture.tcl flow/corner_slack.tcl
+                flow/picture.tcl flow/corner_slack.tcl flow/clock_slew.tcl
 
 # $(call stage,NAME,PREVIOUS DATABASE OR NONE)
 define stage
@@ -501,6 +501,12 @@ slack-stages:
 	    done; \
 	  done; \
 	done
+
+# Slowest clock inputs of the finished layout at the typical corner, by
+# kind, and the CLOCK_SLEW_COUNT slowest of all: a report for the clock-pin
+# slew that the sign-off judges there
+clock-slew: finish
+	set -o pipefail; $(STA) flow/clock_slew.tcl 2>&1 | tee $(LAYOUT_DIR)/clock_slew.log | grep "^clock slew\|^  "
 
 # Net capacitance of the flow's slow-corner parasitics against another
 # extraction of the same layout, such as the sign-off's

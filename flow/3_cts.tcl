@@ -30,9 +30,9 @@ foreach inst [$block getInsts] {
 # Spare flops off the tree builder
 # ----------------------------------------------------------------------------
 
-# Balanced as sinks, the 91 spare flops reshaped the tree and cost about 800
-# hold cells in one trial; hung on the nearest ungated leaf once the tree
-# stands, they are clocked with that leaf's registers.
+# Balanced as sinks, the 91 spare flops reshaped the tree and cost about 500
+# hold cells (runs 18 and 21); they get a tree of their own once the
+# register tree stands.
 set spare_flops {}
 foreach inst [$block getInsts] {
   if {[string match ${SPARE_PREFIX}* [$inst getName]] && [[$inst getMaster] isSequential]} {
@@ -54,7 +54,7 @@ set centre_y [expr {([$core yMin] + [$core yMax]) / 2.0 / $dbu}]
 set root [insert_buffer -buffer_cell $CTS_ROOT_BUFFER \
   -net [[$block findBTerm $CORE_CLOCK_PORT] getNet] \
   -location [list $centre_x $centre_y] \
-  -buffer_name core_clock_root -net_name core_clock_root]
+  -buffer_name $CTS_ROOT_NAME -net_name $CTS_ROOT_NAME]
 set_dont_touch $root
 detailed_placement
 
@@ -70,7 +70,12 @@ repair_clock_nets
 # The builder hangs some gates one buffer deeper than their neighbours. The
 # skew that this adds between gated branches costs hold cells at the fast
 # corner, so the gate takes the buffer's input net instead.
+# A buffer stays where the gate would see more slew on the buffer's input net
+# than the tree aims at its leaves: there the input net is a long wire, and
+# one gate whose buffer was removed read 98 ps at the typical corner.
+estimate_parasitics -placement
 set lone_buffers {}
+set lone_kept 0
 foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK"} {
     continue
@@ -94,6 +99,13 @@ foreach net [$block getNets] {
       || [[$sink getMTerm] getName] ne "CLK"} {
     continue
   }
+  set input_slew [get_property [get_pins [$buffer getName]/A] slew_max]
+  if {$input_slew > $LONE_BUFFER_MAX_SLEW} {
+    puts [format "lone clock buffer kept: %s ahead of %s, %.1f ps at its input" [$buffer getName] \
+      [[$sink getInst] getName] $input_slew]
+    incr lone_kept
+    continue
+  }
   lappend lone_buffers [list $buffer $sink $net]
 }
 foreach entry $lone_buffers {
@@ -105,7 +117,7 @@ foreach entry $lone_buffers {
   odb::dbInst_destroy $buffer
   odb::dbNet_destroy $net
 }
-puts "lone clock buffers removed: [llength $lone_buffers]"
+puts "lone clock buffers removed: [llength $lone_buffers], kept: $lone_kept"
 
 # ----------------------------------------------------------------------------
 # SRAM clock pins onto the register tree
@@ -173,7 +185,8 @@ foreach net [$block getNets] {
       [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
   }
   if {$driver ne "" && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
-    lappend feeds [list $net $places]
+    set box [$driver getBBox]
+    lappend feeds [list $net $places [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
   }
 }
 set targets [list [expr {$late / max($count, 1)}] [expr {$early / max($count, 1)}]]
@@ -186,12 +199,16 @@ proc best_feed {iterm old_net delays} {
   set reach [expr {round($::SRAM_CLOCK_REACH * [[ord::get_db_block] getDbUnitsPerMicron])}]
   set best  ""
   set best_error 0
+  set span  [expr {round($::SRAM_TAP_SPAN * [[ord::get_db_block] getDbUnitsPerMicron])}]
   foreach feed $::feeds {
-    lassign $feed net places
+    lassign $feed net places driver_x driver_y
     set tap ""
     set tap_distance $reach
     foreach {pin px py} $places {
       set distance [expr {abs($px - $x) + abs($py - $y)}]
+      if {abs($px - $driver_x) + abs($py - $driver_y) > $span} {
+        continue
+      }
       if {$distance < $tap_distance} {
         set tap $pin
         set tap_distance $distance
@@ -255,46 +272,186 @@ foreach entry $hung {
 }
 
 # ----------------------------------------------------------------------------
-# Spare flops onto the register tree
+# Spare flops on a tree of their own
 # ----------------------------------------------------------------------------
 
-# The nearest register clock pin on a buffered net that the spare's old
-# clock net reaches through buffers alone, so no clock gate stops it
-foreach entry $spare_flops {
-  lassign $entry iterm old_net
-  set box [$iterm getBBox]
-  set x   [expr {([$box xMin] + [$box xMax]) / 2}]
-  set y   [expr {([$box yMin] + [$box yMax]) / 2}]
+# The spare flops get a small tree of their own, fed from the root buffer's
+# net at the core centre, so that their clock pins see the tree's slew and
+# the register tree keeps the shape that it has without them. Hung on the
+# nearest ungated net of the register tree, eight spares of the south edge
+# shared one synchronizer's leaf and ten more an upper net, and their clock
+# pins read up to 78 ps at the typical corner; taken by the tree builder as
+# sinks of the register tree, they cost about 500 hold cells (run 21).
+if {[llength $spare_flops] > 0} {
+  set root_net ""
+  foreach inst [$block getInsts] {
+    if {[string match ${CTS_ROOT_NAME}* [$inst getName]]} {
+      set root_net [[$inst findITerm Y] getNet]
+    }
+  }
+  if {$root_net eq ""} {
+    error "no root buffer of the core clock tree"
+  }
+  set spare_root [odb::dbInst_create $block [$db findMaster $CTS_ROOT_BUFFER] ${CTS_ROOT_NAME}_spares]
+  set spare_net  [odb::dbNet_create $block ${CTS_ROOT_NAME}_spares_net]
+  $spare_net setSigType CLOCK
+  [$spare_root findITerm A] connect $root_net
+  [$spare_root findITerm Y] connect $spare_net
+  $spare_root setLocation [expr {round($centre_x * $dbu)}] [expr {round($centre_y * $dbu)}]
+  $spare_root setPlacementStatus PLACED
+  foreach entry $spare_flops {
+    [lindex $entry 0] connect $spare_net
+  }
+  detailed_placement
+  clock_tree_synthesis -clk_nets [$spare_net getName] -buf_list $CTS_BUF_LIST -max_slew $CTS_MAX_SLEW
+  detailed_placement
+  puts "spare flops on their own tree: [llength $spare_flops], from [$root_net getName]"
+}
+estimate_parasitics -placement
+
+# ----------------------------------------------------------------------------
+# Clock pins at the far end of a long branch
+# ----------------------------------------------------------------------------
+
+# The builder can hang a sink far from its leaf buffer: one clock gate sat
+# 100 um from it, with two SRAM clock buffers beyond it, and read 98 ps at the
+# typical corner (run 20). A clock gate, register or SRAM clock buffer whose
+# clock input reads more than CLOCK_PIN_MAX_SLEW at the slow corner moves to
+# a buffered net of the same gating domain with a pin within
+# CLOCK_PIN_REACH, whose arrival there is within CLOCK_PIN_SKEW of its own at
+# both corners, so that skew changes by no more than that. The nearest such
+# nets are tried in turn, and a move stands only if the pin and the new
+# net's clock inputs then read within the limit.
+proc gating_domain {net} {
+  for {set depth 0} {$depth < 32} {incr depth} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq "" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      return $net
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  return ""
+}
+
+proc clock_input {inst} {
+  set master [[$inst getMaster] getName]
+  if {[string match ${::SPARE_PREFIX}* [$inst getName]]} {
+    return ""
+  }
+  if {[string match $::CLOCK_GATE_PATTERN $master] || [string match SDF* $master] || [string match DFF* $master]} {
+    return [$inst findITerm CLK]
+  }
+  if {[string match sram_clock_buffer_* [$inst getName]]} {
+    return [$inst findITerm A]
+  }
+  return ""
+}
+
+proc pin_name {iterm} {
+  return [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+}
+
+# Worst slew over the clock inputs on a net
+proc net_slew {net} {
+  set worst 0.0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal] && [clock_input [$iterm getInst]] ne ""} {
+      set worst [expr {max($worst, [get_property [get_pins [pin_name $iterm]] slew_max])}]
+    }
+  }
+  return $worst
+}
+
+estimate_parasitics -placement
+set far_pins {}
+foreach inst [$block getInsts] {
+  set iterm [clock_input $inst]
+  if {$iterm eq "" || [$iterm getNet] eq "NULL"} {
+    continue
+  }
+  set slew [get_property [get_pins [pin_name $iterm]] slew_max]
+  if {$slew > $CLOCK_PIN_MAX_SLEW} {
+    lappend far_pins [list $iterm $slew]
+  }
+}
+set reach [expr {round($CLOCK_PIN_REACH * $dbu)}]
+set moved 0
+foreach entry $far_pins {
+  lassign $entry iterm slew
+  set name   [pin_name $iterm]
+  set net    [$iterm getNet]
+  if {[get_property [get_pins $name] slew_max] <= $CLOCK_PIN_MAX_SLEW} {
+    puts [format "far clock pin: %s, %.1f ps, within the limit after earlier moves" $name $slew]
+    continue
+  }
+  set own    [arrivals $name]
+  set domain [gating_domain $net]
+  set box    [$iterm getBBox]
+  set x      [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y      [expr {([$box yMin] + [$box yMax]) / 2}]
   set ranked {}
-  foreach feed $feeds {
-    lassign $feed net places
-    set nearest ""
-    foreach {pin px py} $places {
-      if {![string match */CLK $pin]} {
+  foreach candidate [$block getNets] {
+    if {$candidate eq $net || [$candidate getSigType] ne "CLOCK"} {
+      continue
+    }
+    set driver ""
+    set tap ""
+    set tap_distance $reach
+    foreach other [$candidate getITerms] {
+      if {[$other isOutputSignal]} {
+        set driver $other
         continue
       }
-      set distance [expr {abs($px - $x) + abs($py - $y)}]
-      if {$nearest eq "" || $distance < $nearest} {
-        set nearest $distance
+      set other_box [$other getBBox]
+      set distance [expr {abs(([$other_box xMin] + [$other_box xMax]) / 2 - $x)
+                          + abs(([$other_box yMin] + [$other_box yMax]) / 2 - $y)}]
+      if {$distance < $tap_distance} {
+        set tap [pin_name $other]
+        set tap_distance $distance
       }
     }
-    if {$nearest ne ""} {
-      lappend ranked [list $nearest $net]
+    if {$tap eq "" || $driver eq "" || ![string match BUF* [[[$driver getInst] getMaster] getName]]
+        || [gating_domain $candidate] ne $domain} {
+      continue
+    }
+    set fits 1
+    foreach at_tap [arrivals $tap] at_own $own {
+      if {abs($at_tap - $at_own) > $CLOCK_PIN_SKEW} {
+        set fits 0
+      }
+    }
+    if {$fits} {
+      lappend ranked [list $tap_distance $candidate]
     }
   }
-  set leaf ""
-  foreach candidate [lsort -integer -index 0 $ranked] {
-    if {[reaches [lindex $candidate 1] $old_net]} {
-      set leaf [lindex $candidate 1]
+  set done ""
+  foreach choice [lrange [lsort -integer -index 0 $ranked] 0 [expr {$CLOCK_PIN_TRIES - 1}]] {
+    set candidate [lindex $choice 1]
+    $iterm disconnect
+    $iterm connect $candidate
+    estimate_parasitics -placement
+    set after [net_slew $candidate]
+    if {$after <= $CLOCK_PIN_MAX_SLEW} {
+      set done [format "from %s to %s, %.1f ps on that net now" [$net getName] [$candidate getName] $after]
       break
     }
+    $iterm disconnect
+    $iterm connect $net
+    estimate_parasitics -placement
   }
-  if {$leaf eq ""} {
-    error "no ungated clock net for [[$iterm getInst] getName]"
+  if {$done eq ""} {
+    puts [format "far clock pin kept: %s, %.1f ps, %d nets tried" $name $slew [llength [lrange $ranked 0 [expr {$CLOCK_PIN_TRIES - 1}]]]]
+    continue
   }
-  $iterm connect $leaf
+  incr moved
+  puts [format "far clock pin moved: %s, %.1f ps, %s" $name $slew $done]
 }
-puts "spare flops hung on the register tree: [llength $spare_flops]"
+puts "far clock pins: [llength $far_pins], moved $moved"
 estimate_parasitics -placement
 
 # ----------------------------------------------------------------------------

@@ -55,7 +55,11 @@ if {[misses 5_route]} {
   repair_design -slew_margin $SLEW_MARGIN -cap_margin $CAP_MARGIN
   set_case_analysis 0 [get_ports scan_en]
   # Hold repair may spend setup slack down to the setup margin. Both margins
-  # keep in hand what the sign-off's extraction and timer take back.
+  # keep in hand what the sign-off's extraction and timer take back. A hook
+  # may set how far setup repair goes before it stops for area.
+  if {[llength [info procs eco_repair_config]] > 0} {
+    eco_repair_config
+  }
   repair_timing -setup_margin $ECO_SETUP_SLACK_MARGIN -hold_margin $ECO_HOLD_SLACK_MARGIN {*}$HOLD_REPAIR_OPTIONS
 
   # Repair leaves ends whose last net also feeds a pin short of setup. Each

@@ -161,6 +161,7 @@ set SPARE_CELLS {
 # ----------------------------------------------------------------------------
 
 set CTS_ROOT_BUFFER         BUFx12f_ASAP7_75t_R
+set CTS_ROOT_NAME           core_clock_root
 set CTS_BUF_LIST            {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
 set CTS_MAX_SKEW            30
 
@@ -170,9 +171,30 @@ set CTS_MAX_SKEW            30
 # block's power under release 1.2's 129.78 mW (run 18, trial h).
 set CTS_MAX_SLEW            50
 set CLOCK_GATE_PATTERN      ICG*
+
+# A single-fanout buffer ahead of a clock gate is removed only where its
+# input reads no more than the leaves' aim (slow corner, placement estimate),
+# so the gate sees no worse slew than a register.
+set LONE_BUFFER_MAX_SLEW    $CTS_MAX_SLEW
+
+# A clock pin over 60 ps at the slow corner on the placement estimate (about
+# 52 ps at the typical corner, where the limit is 60) moves to a nearer net
+# of its gating domain whose arrival differs by at most 10 ps at each corner,
+# a third of the tree's skew aim.
+set CLOCK_PIN_MAX_SLEW      60
+set CLOCK_PIN_REACH         30
+set CLOCK_PIN_SKEW          10
+set CLOCK_PIN_TRIES         4
+
 set SRAM_CLOCK_BUFFER       BUFx12f_ASAP7_75t_R
 set SRAM_CLOCK_DELAY        {45 20}
 set SRAM_CLOCK_REACH        80
+
+# An SRAM clock buffer taps a net no further than this from the net's own
+# driver (um). Tapped at a clock gate 100 um out on a long branch, two SRAM
+# buffers loaded that branch, and the gate read 88 ps at the typical corner
+# (run 21).
+set SRAM_TAP_SPAN           60
 set SETUP_SLACK_MARGIN      0
 set ECO_PAD_CELL            BUFx2_ASAP7_75t_R
 set ECO_PAD_SETUP_COST      55
@@ -337,24 +359,33 @@ proc load_stage {previous corners} {
   apply_dont_use
 }
 
-# Slowest slew at a clock gate's clock pin, at the slow corner. The limit of
-# 60 ps holds at the typical corner, which the sign-off times, so the flow
-# only reports it.
+# Slowest slew at the clock pins of the clock gates, the registers and the
+# spare flops, at the slow corner. The limit of 60 ps holds at the typical
+# corner, which the sign-off times, so the flow only reports it.
 proc report_clock_gate_slew {} {
-  set worst 0.0
-  set where ""
+  foreach kind {gate register spare} {
+    set worst($kind) 0.0
+    set where($kind) ""
+  }
   foreach inst [[ord::get_db_block] getInsts] {
-    if {![string match $::CLOCK_GATE_PATTERN [[$inst getMaster] getName]]} {
+    set master [[$inst getMaster] getName]
+    if {[string match $::CLOCK_GATE_PATTERN $master]} {
+      set kind gate
+    } elseif {[string match SDF* $master] || [string match DFF* $master]} {
+      set kind [expr {[string match ${::SPARE_PREFIX}* [$inst getName]] ? "spare" : "register"}]
+    } else {
       continue
     }
     set pin [get_pins [$inst getName]/CLK]
     foreach property {slew_max_rise slew_max_fall} {
       set slew [get_property $pin $property]
-      if {$slew > $worst} {
-        set worst $slew
-        set where [$inst getName]/CLK
+      if {$slew > $worst($kind)} {
+        set worst($kind) $slew
+        set where($kind) [$inst getName]/CLK
       }
     }
   }
-  puts [format "clock gate slew: worst %.1f ps at %s, slow corner" $worst $where]
+  puts [format "clock gate slew: worst %.1f ps at %s, slow corner" $worst(gate) $where(gate)]
+  puts [format "register clock slew: worst %.1f ps at %s, slow corner" $worst(register) $where(register)]
+  puts [format "spare flop clock slew: worst %.1f ps at %s, slow corner" $worst(spare) $where(spare)]
 }
