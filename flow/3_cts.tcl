@@ -185,8 +185,7 @@ foreach net [$block getNets] {
       [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
   }
   if {$driver ne "" && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
-    set box [$driver getBBox]
-    lappend feeds [list $net $places [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    lappend feeds [list $net $places]
   }
 }
 set targets [list [expr {$late / max($count, 1)}] [expr {$early / max($count, 1)}]]
@@ -199,22 +198,25 @@ proc best_feed {iterm old_net delays} {
   set reach [expr {round($::SRAM_CLOCK_REACH * [[ord::get_db_block] getDbUnitsPerMicron])}]
   set best  ""
   set best_error 0
-  set span  [expr {round($::SRAM_TAP_SPAN * [[ord::get_db_block] getDbUnitsPerMicron])}]
   foreach feed $::feeds {
-    lassign $feed net places driver_x driver_y
+    lassign $feed net places
     set tap ""
     set tap_distance $reach
     foreach {pin px py} $places {
       set distance [expr {abs($px - $x) + abs($py - $y)}]
-      if {abs($px - $driver_x) + abs($py - $driver_y) > $span} {
-        continue
-      }
       if {$distance < $tap_distance} {
         set tap $pin
         set tap_distance $distance
       }
     }
     if {$tap eq "" || ![reaches $net $old_net]} {
+      continue
+    }
+    # A tap that is already slow lies at the far end of a long branch, which
+    # the SRAM buffer would lengthen: one clock gate 100 um out on a leaf's
+    # branch, with two SRAM buffers tapped at it, read 98 ps at the typical
+    # corner (run 20).
+    if {[get_property [get_pins $tap] slew_max] > $::CLOCK_PIN_MAX_SLEW} {
       continue
     }
     set error 0.0
@@ -452,6 +454,96 @@ foreach entry $far_pins {
   puts [format "far clock pin moved: %s, %.1f ps, %s" $name $slew $done]
 }
 puts "far clock pins: [llength $far_pins], moved $moved"
+estimate_parasitics -placement
+
+# ----------------------------------------------------------------------------
+# Port registers behind early clock gates
+# ----------------------------------------------------------------------------
+
+# The port budgets count from a register at the mean clock arrival, and the
+# sign-off holds every register on a port path within 5% of the period of
+# it. The builder hangs a few small gated branches one or two buffers
+# shallower than the rest: a flush_thread register behind such a gate came
+# 50 ps early, which cost the port path its setup (run 21). Each clock gate
+# with a register on a port path whose branch arrives more than
+# PORT_BRANCH_EARLY before the registers' mean at the slow corner gets a
+# clock buffer before its clock pin, up to PORT_BRANCH_BUFFERS of them.
+proc gate_of {iterm} {
+  set net [$iterm getNet]
+  for {set depth 0} {$depth < 32} {incr depth} {
+    set driver ""
+    foreach other [$net getITerms] {
+      if {[$other isOutputSignal]} {
+        set driver $other
+      }
+    }
+    if {$driver eq ""} {
+      return ""
+    }
+    set inst [$driver getInst]
+    if {[string match $::CLOCK_GATE_PATTERN [[$inst getMaster] getName]]} {
+      return $inst
+    }
+    if {![string match BUF* [[$inst getMaster] getName]]} {
+      return ""
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+  return ""
+}
+
+proc budget_ports {ports} {
+  set kept {}
+  foreach port $ports {
+    set skip 0
+    foreach pattern $::PORT_BRANCH_SKIP_PORTS {
+      if {[string match $pattern [get_full_name $port]]} {
+        set skip 1
+      }
+    }
+    if {!$skip} {
+      lappend kept $port
+    }
+  }
+  return $kept
+}
+set data_inputs  [budget_ports [all_inputs -no_clocks]]
+set data_outputs [budget_ports [all_outputs]]
+set port_registers [concat \
+  [get_fanout -from $data_inputs -endpoints_only -only_cells] \
+  [get_fanin -to $data_outputs -startpoints_only -only_cells]]
+set mean_late [lindex $targets 0]
+set early_gates {}
+foreach cell $port_registers {
+  set inst [$block findInst [get_full_name $cell]]
+  if {$inst eq "NULL" || ![string match SDF* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set gate [gate_of [$inst findITerm CLK]]
+  if {$gate eq ""} {
+    continue
+  }
+  set late [lindex [arrivals [$inst getName]/CLK] 0]
+  if {$mean_late - $late > $PORT_BRANCH_EARLY} {
+    dict set early_gates [$gate getName] [expr {max($mean_late - $late,
+      [dict exists $early_gates [$gate getName]] ? [dict get $early_gates [$gate getName]] : 0)}]
+  }
+}
+set delayed 0
+dict for {name early} $early_gates {
+  set count [expr {min($PORT_BRANCH_BUFFERS, max(1, round(($early - $PORT_BRANCH_EARLY / 2.0) / $PORT_BRANCH_STEP)))}]
+  for {set index 0} {$index < $count} {incr index} {
+    set iterm [[$block findInst $name] findITerm CLK]
+    set box   [$iterm getBBox]
+    insert_buffer -buffer_cell $PORT_BRANCH_BUFFER -load_pins [list $name/CLK] \
+      -location [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]] \
+      -buffer_name port_branch_${delayed}_$index -net_name port_branch_net_${delayed}_$index
+  }
+  puts [format "port branch: %s came %.1f ps early, %d buffers before its clock pin" $name $early $count]
+  incr delayed
+}
+puts "port branches delayed: $delayed"
+detailed_placement
 estimate_parasitics -placement
 
 # ----------------------------------------------------------------------------

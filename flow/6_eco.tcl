@@ -93,6 +93,47 @@ if {[misses 5_route]} {
   }
   puts "eco: $padded delay cells before single hold ends, $short ends left for want of setup slack"
 
+  # Hold cells that setup cannot afford. Repair before routing can leave a
+  # string of hold cells on a path that routing then made short of setup:
+  # in release 2.0's layout two of them held a port path into an early
+  # clocked register at +10.9 ps at sign-off against the 15 ps goal, where
+  # the path kept more than 40 ps of hold. On each path under the setup
+  # margin, the hold cell nearest its end goes if the hold slack through it,
+  # less the cell's own delay at the fast corner, still meets the hold
+  # margin with ECO_UNPAD_HOLD_SPARE in hand; one cell a path a round.
+  set unpadded 0
+  for {set round 0} {$round < $ECO_UNPAD_ROUNDS} {incr round} {
+    set names {}
+    foreach path [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 \
+                    -slack_max $ECO_SETUP_SLACK_MARGIN] {
+      foreach point [lreverse [get_property $path points]] {
+        set pin  [get_property $point pin]
+        set cell [get_cells -quiet -of_objects $pin]
+        if {$cell eq "" || [get_property $pin direction] ne "output"} {
+          continue
+        }
+        set name [get_full_name $cell]
+        if {![string match $ECO_HOLD_CELL_PATTERN [get_property $cell ref_name]] || $name in $names} {
+          continue
+        }
+        set input [get_pins -of_objects $cell -filter "direction == input"]
+        set delay [expr {min([get_property $pin arrival_min_rise] - [get_property $input arrival_min_rise],
+                             [get_property $pin arrival_min_fall] - [get_property $input arrival_min_fall])}]
+        if {[get_property $pin slack_min] - $delay >= $ECO_HOLD_SLACK_MARGIN + $ECO_UNPAD_HOLD_SPARE} {
+          lappend names $name
+        }
+        break
+      }
+    }
+    if {[llength $names] == 0} {
+      break
+    }
+    remove_buffers {*}$names
+    incr unpadded [llength $names]
+    estimate_parasitics -global_routing
+  }
+  puts "eco: $unpadded hold cells taken off paths short of setup"
+
   # Only new and resized cells move
   set locked {}
   foreach inst [$block getInsts] {

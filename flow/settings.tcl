@@ -186,19 +186,38 @@ set CLOCK_PIN_REACH         30
 set CLOCK_PIN_SKEW          10
 set CLOCK_PIN_TRIES         4
 
+# A clock gate whose port registers come more than 30 ps before the
+# registers' mean at the slow corner on the placement estimate (the
+# sign-off's bar is 5% of the period, 45 ps, and the routed arrivals of
+# such branches read up to 20 ps earlier still) gets one clock buffer of
+# about 25 ps before its clock pin for each 25 ps that it is early beyond
+# half of that, two at most. At 20 ps a third gate got a buffer, and the
+# repairs after it took the cell area 15 um2 over release 1.2's (run 21).
+set PORT_BRANCH_EARLY       30
+set PORT_BRANCH_STEP        25
+set PORT_BRANCH_BUFFERS     2
+set PORT_BRANCH_BUFFER      BUFx4_ASAP7_75t_R
+# Ports whose paths carry no port budget: scan, resets and the AHB clock's
+set PORT_BRANCH_SKIP_PORTS  {scan_* rst_n ahb_*}
+
 set SRAM_CLOCK_BUFFER       BUFx12f_ASAP7_75t_R
 set SRAM_CLOCK_DELAY        {45 20}
 set SRAM_CLOCK_REACH        80
 
-# An SRAM clock buffer taps a net no further than this from the net's own
-# driver (um). Tapped at a clock gate 100 um out on a long branch, two SRAM
-# buffers loaded that branch, and the gate read 88 ps at the typical corner
-# (run 21).
-set SRAM_TAP_SPAN           60
 set SETUP_SLACK_MARGIN      0
 set ECO_PAD_CELL            BUFx2_ASAP7_75t_R
 set ECO_PAD_SETUP_COST      55
 set ECO_PAD_ROUNDS          4
+
+# Hold cells that the ECO stage may take off paths short of setup: the
+# kit's delay cells, which only hold repair places. A cell goes only if the
+# hold through it keeps 15 ps over the margin once its delay is gone, on the
+# global-route estimate: with 3 ps, one SRAM address pin behind a removed
+# cell read 3.6 ps short of hold once routed (run 21). Three rounds reach
+# strings of three.
+set ECO_HOLD_CELL_PATTERN   HB*
+set ECO_UNPAD_HOLD_SPARE    15
+set ECO_UNPAD_ROUNDS        3
 
 # Hold margins. The ECO stage repairs on the sign-off's own extraction, with
 # which the flow's hold agreed within 0.7 ps on release 1.1's layout (run
@@ -210,7 +229,7 @@ set ECO_PAD_ROUNDS          4
 set HOLD_SLACK_MARGIN       5
 set ECO_HOLD_SLACK_MARGIN   6
 
-# The flow's setup agreed within 0.2 ps in the functional mode (run 17), so
+# The flow's setup agreed within 0.4 ps in the functional mode (run 17), so
 # the ECO stage aims at the +15 ps target.
 set ECO_SETUP_SLACK_MARGIN  15
 set HOLD_REPAIR_OPTIONS     {}
