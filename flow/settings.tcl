@@ -229,9 +229,12 @@ set ECO_UNPAD_ROUNDS        3
 set HOLD_SLACK_MARGIN       5
 set ECO_HOLD_SLACK_MARGIN   6
 
-# The flow's setup agreed within 0.4 ps in the functional mode (run 17), so
-# the ECO stage aims at the +15 ps target.
-set ECO_SETUP_SLACK_MARGIN  15
+# The flow's setup agreed within 0.4 ps in the functional mode on release
+# 1.1's layout (run 17). On release 2.0's layout the sign-off read the worst
+# port paths 4 ps worse than the flow (+11.4 against +15.4 ps, run 21, trial
+# t), counting their budgets from a reference register that arrived 8 ps
+# later than the flow's. The ECO stage aims 5 ps over the +15 ps goal.
+set ECO_SETUP_SLACK_MARGIN  20
 set HOLD_REPAIR_OPTIONS     {}
 set SLEW_MARGIN             10
 set CAP_MARGIN              10
