@@ -15,17 +15,25 @@ processor. The function of each port is given in "Macro-op cache: interface
 specification", and the design behind it in "Macro-op cache: design
 specification".
 
-These notes describe release 1.2, the functional ECO of release 1.1
-(commit 598dcc8) that lets a debug read return the predictor's crack masks
-(section 11). Release 1.2 keeps release 1.1's pins, outline, grid, clock
-tree, scan chains and every start cell in place, so the figures of release
-1.1 below stand for it, except the timing and power of section 11. Release
-1.1's measured figures come from run 11, ``make signoff`` on a clean
-checkout of that commit, where the release changed them: the clock arrivals
-(section 3), the scan chains (section 5), the power and drop (section 6)
-and the open items (section 10). The outline, pins, port budgets, grid and placement are those of
-release 1.0, whose floorplan and placed DEFs run 11 rebuilt byte for byte,
-and their figures come from run 6, the sign-off run on release 1.0's
+These notes describe the block at the head of the repository: the
+candidate for release 2.0, a full-layer re-spin from a new base layout,
+which is not yet signed off. The signed-off release is 1.2. Release 2.0's
+function is release 1.2's: a debug read of array 3 returns the crack mask
+of a set and way, now from the RTL (section 11). Its layout keeps release
+1.1's outline, pins and pin order, macro places, grid, scan chains
+reordered along the clock tree and port budgets, and adds spare cells for
+metal-only fixes (section 12); the clock tree, the placement of the
+standard cells and the hold repair are new.
+
+The measured figures of sections 3, 5 and 6 are release 1.1's, from run
+11, ``make signoff`` on a clean checkout of that commit, and release
+1.2's ECO left them as they were. Release 2.0's layout will change the
+clock arrivals, skew and power, and these sections take its figures once
+its sign-off has run; what has been measured on it so far is in section 10
+and in the run records ("Run 21: clock-pin slew of release 2.0's layout,
+trials", "Run 22: third clean run of release 2.0's layout, stopped by its
+views"). The outline, pins, port budgets and grid are those of release
+1.0, and their figures come from run 6, the sign-off run on release 1.0's
 layout ("Macro-op cache: layout runs"). Figures that rest on the SRAM
 models are estimates (section 9), and figures that no run gives are marked
 as not yet measured.
@@ -507,11 +515,17 @@ with the core's actual feed is not yet measured.
 ================
 
 ``make views`` builds every view of the routed block into one folder,
-``build/views``. The views of release 1.2 come from the ECO's database
-and are built by ``make eco-views`` into ``build/eco/views``, with the same
-files and checks. It checks the GDS and LEF there for shapes on M8, M9, V7 and
-V8, and the LEF for ``VDD`` and ``VSS`` pins on the M7 straps. The folder
-holds the files below.
+``build/views``. The views of release 2.0 will come from the base
+layout's routed database, ``build/layout/7_finish.odb``, as ``make
+signoff`` builds it, the database that the sign-off command judges; run 22
+built them, and its abstract check failed at the fast corner (section 10),
+so they are not yet fit to hand off. The views of release 1.2 came from its
+ECO database. A functional
+ECO's views come from its own database, built by ``make eco-views`` into
+``build/eco/views`` with the same files and checks, as release 1.2's were.
+``make views`` checks the GDS and LEF for shapes on M8, M9, V7 and V8, and
+the LEF for ``VDD`` and ``VSS`` pins on the M7 straps. The folder holds
+the files below.
 
 .. list-table::
    :header-rows: 1
@@ -847,6 +861,16 @@ of the block are as follows.
        ``rename_valid`` low, which the interface specification leaves
        unspecified
      - Run 11, mutants
+   * - Release 2.0 not signed off
+     - No clean ``make signoff`` of release 2.0's layout has reached the
+       sign-off command. Run 22 stopped at the abstract check: at the fast
+       corner the fill bus's inputs read hold 4.9 ps better through the
+       Liberty view than the flat block explains (bar 2 ps). The
+       sign-off's slack check alone read setup +11.4 ps on run 21's trial
+       t against the +15 ps goal. IR drop, DRC, LVS, clock skew of the port
+       registers and the other sign-off checks have not run on release
+       2.0's layout
+     - Runs 21 and 22
    * - Test time
      - Closed. ``make ci`` took 1,157 s from a clean clone of commit
        e7ca242 with an empty HOME, with the bench, mutants and coverage of
@@ -854,21 +878,24 @@ of the block are as follows.
        The ECO's layout is left to ``make signoff``
      - CI run on this machine
 
-11 Release 1.2: crack mask read
-===============================
+11 Crack mask read of array 3
+=============================
 
-Release 1.2 adds one function at the AHB-Lite port. A debug read of array 3
-returns the crack mask of the set and way that ``DBG_ADDR`` names in
-``DBG_DATA[7:0]``, where release 1.1 returned 0 ("Macro-op cache:
-interface specification", sections 8.2, 8.6 and 10). Like every debug
-read, a mask read stops admission for a few cycles, with ``fetch_ready``
-low, so software reads masks only while debugging. No port, pin or
-register address changes.
+A debug read of array 3 returns the crack mask of the set and way that
+``DBG_ADDR`` names, in ``DBG_DATA[7:0]`` ("Macro-op cache: interface
+specification", sections 8.2, 8.6 and 10). Like every debug read, a mask
+read stops admission for a few cycles, with ``fetch_ready`` low, so
+software reads masks only while debugging. No port, pin or register
+address changed with it.
 
-The change was made as a functional ECO on release 1.1's routed database
-("Macro-op cache: functional ECO for the crack mask debug read"). It adds
-339 cells, removes 145, and moves no start cell. The sign-off figures that
-the ECO changed are as follows.
+In release 2.0 the read is part of the RTL and the testbench. Releases 1.0
+and 1.1 returned 0 for array 3. Release 1.2 added the read as a functional
+ECO on release 1.1's routed database ("Macro-op cache: functional ECO for
+the crack mask debug read"), which added 339 cells, removed 145 and moved
+no start cell. Release 2.0's final netlist (run 22) is proved equal to
+release 1.2's ECO netlist as rebuilt from its commit (run 23), in
+functional mode with ``scan_en`` held at 0 and the spare cells left out.
+The sign-off figures of the ECO were as follows.
 
 ===========================  ==============  ==============
 Figure                       Release 1.1     Release 1.2
@@ -879,11 +906,6 @@ Power, TT with the workload  129.68 mW       129.78 mW
 Hold-repair cells            3,566           3,567
 ===========================  ==============  ==============
 
-The worst setup path of release 1.2 runs from ``fetch_vaddr[7]`` to the
-address of the tag macro of way 1, a release 1.1 path whose input net now
-also feeds the new logic. The figures come from run 14 ("Run 14:
-functional ECO of the crack mask read").
-
 12 Spare cells and metal-only fixes
 ===================================
 
@@ -893,16 +915,20 @@ design specification", section 15). Each cluster holds two ``NAND2xp5``,
 two ``NOR2xp33``, two ``INVx1``, one ``BUFx2``, one ``AOI21xp5``, one
 ``AO22x1`` and one ``SDFHx1``, all RVT, and a ``TIELOx1`` that holds every
 input of the cluster low. Every point of the standard-cell area lies within
-15 um of a cluster centre (14.67 um at most in run 18), and ``make
-check-spares`` holds the routed DEF to it. The spares take 91.5 um2 and are
+15 um of a cluster centre (14.67 um at most in run 18, 14.65 um in run 21's
+trial u), and ``make check-spares`` holds the routed DEF to it. The spares take 91.5 um2 and are
 counted in the placed cells, never in the hold-repair cells. The picture
 ``runs/spares.png`` shows their places.
 
 A cluster is found by name: ``spare_cCC_rRR_KIND_N``, where ``CC`` and
 ``RR`` are the column and row of its grid point (20 um pitch, counted from
 the south-west) and ``KIND`` is ``nand2``, ``nor2``, ``inv``, ``buf``,
-``aoi21``, ``ao22``, ``flop`` or ``tie``. The flop's clock pin is on the
-nearest ungated leaf net of the ``clk`` tree. A metal-only fix proceeds as
+``aoi21``, ``ao22``, ``flop`` or ``tie``. The spare flops' clock pins are
+on a tree of their own, fed from the net of the ``clk`` tree's root buffer
+(``core_clock_root_spares`` and the buffers named after its net), so every
+spare flop is clocked by ``clk`` behind no clock gate. A fix that uses one
+times it against its new neighbours with its own arrival, which the tree
+does not balance with the registers'. A metal-only fix proceeds as
 follows.
 
 1. The fix is written as a patch to the RTL and proved on a copy, as for a

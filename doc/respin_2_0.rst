@@ -223,3 +223,42 @@ the database that both runs judge.
 The proof against release 1.2 reads release 1.2's ECO netlist as rebuilt
 from its commit by that release's own ``make signoff`` on a clean checkout,
 and the run record names that build.
+
+9 As built
+==========
+
+This plan is kept as it was reviewed and fixed. The build differs from it
+in the points below, each with the run that decided it ("Run 18: base
+layout of release 2.0 and its trials", "Run 20: second clean run of
+release 2.0, stopped on clock-pin slew", "Run 21: clock-pin slew of
+release 2.0's layout, trials").
+
+- The spare flops are taken off the core clock net before the tree is
+  built, since the tree builder reshaped the tree around them as sinks and
+  about 500 more hold cells followed (run 18, trials d and e; run 21,
+  trial k). Hung on the nearest ungated net once the tree stood, they piled
+  onto a few nets and read up to 78 ps at the typical corner (run 20), so
+  they get a small tree of their own from the root buffer's net (run 21).
+- The finish stage reports the slowest clock pin of the clock gates, the
+  registers and the spare flops at the slow corner and does not fail on
+  it; ``make clock-slew`` reports every clock input at the typical corner,
+  where the sign-off judges the 60 ps limit. The tree stage moves a clock
+  pin that reads over 60 ps at the slow corner to a nearby net of its
+  gating domain, and an SRAM clock buffer taps no pin that already reads
+  over 60 ps (run 21).
+- Clock gates whose port registers come more than 30 ps before the
+  registers' mean get one clock buffer before their clock pin, and the
+  ECO stage takes delay cells off paths short of setup where hold allows,
+  both for the +15 ps setup goal (run 21).
+- The tree's leaves aim at 50 ps of slew at the slow corner in place of
+  the builder's default, which took 93 buffers out of the tree and brought
+  the power under release 1.2's figure (trial h).
+- The tree of the merged design has 8 to 10 single-fanout buffers ahead of
+  clock gates, not 11, depending on the trial; the stage removes every one
+  it finds and lists them.
+- The earlier stages' hold margin is 5 ps and the ECO stage's 6 ps, with
+  their basis in the flow's settings (trial g).
+- The proof against release 1.2 reads release 1.2's ECO netlist as rebuilt
+  from b620a24 by that commit's own ECO targets at 8 threads (run 23),
+  since run 15's build folder no longer exists; run 23 gave run 14's ECO
+  database again (routed ECO DEF md5 6df4af43).

@@ -1157,9 +1157,10 @@ Cell                          Count  Use in a fix
 The library has no 2-to-1 multiplexer cell, so ``AO22x1`` with one of the
 cluster's inverters on the select serves as one. Every input of a cluster,
 the flop's ``D``, ``SI`` and ``SE`` included, is tied to the cluster's own
-tie cell, and every output is open. The flop's clock pin is on the nearest
-ungated leaf net of the ``clk`` tree, so a fix finds it clocked with that
-leaf's registers. Names start with
+tie cell, and every output is open. The spare flops' clock pins are on a
+small tree of their own, fed from the net of the ``clk`` tree's root buffer
+at the core centre, so a fix finds every spare flop clocked by ``clk``
+behind no clock gate, at an arrival near the registers' mean. Names start with
 ``spare_``, followed by the cluster's column and row and the cell's kind
 (``spare_c03_r07_nand2_1``). The gates and tie cells are ``dont_touch``, so
 no repair step resizes, moves or buffers them.
