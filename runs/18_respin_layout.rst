@@ -15,8 +15,9 @@ Release 2.0 starts from the RTL with release 1.2's crack mask read merged
 because synthesis of the merged RTL lays out the logic differently and the
 tree and repair follow it. The trials below were each built from
 placement to finish at 8 threads (4 for d and e) and judged by the flow's
-finish stage and ``scripts/hold_cells.py``. Trial g is the layout of the
-release.
+finish stage and ``scripts/hold_cells.py``. Trial h went into the clean
+runs 19 and 20; run 20 found clock pins over the slew limit at the typical
+corner, and run 21 changed the tree stage from h on.
 
 2 Trials
 ========
@@ -83,7 +84,9 @@ the tree, and the sign-off's power check read 129.31 mW.
 3 Result
 ========
 
-Trial h is the layout of the release. Its figures are given in
+Trial h (commit f424568, routed DEF md5 14861fc0) was the base of the
+clean runs 19 and 20, and of run 21's trials ("Run 21: clock-pin slew of
+release 2.0's layout, trials"); release 2.0's figures are given in
 "Macro-op cache: release 2.0". Trial g at commit 51ca022 (the same DEF at
 0c2dea3, md5 542cc472) gave the following figures.
 
@@ -116,7 +119,8 @@ checker gives no answer (exit 2) and the step fails.
 
 - Trials d and e were built at 4 threads, the others at 8; thread count
   changes the layout, so d and e compare with each other only.
-- The flow's clock-gate slew is reported at the slow corner only. The
-  60 ps limit holds at the typical corner, which the sign-off judges.
+- The flow's clock-gate slew was reported at the slow corner only, and
+  for clock gates only. The 60 ps limit holds at the typical corner for
+  every clock pin, which the sign-off judges; run 20 found trial h over it.
 - The ECO stages of ``flow/eco`` now extract in OpenRCX, but no functional
   ECO was built after that change.

@@ -41,6 +41,11 @@ Run   Commit    Stage    WNS (ps)   TNS (ps)   Hold (ps)   Overflow   DRC   Area
 16    b620a24   ECO      +15.9      0          +13.5       0          0     12,470       Release 1.2 note
 17    9b333a0   finish   +20.5      0          +10.5       0          0     12,451       17_extraction_match.rst
 18    51ca022   finish   +16.3      0          +5.6        0          0     12,557       18_respin_layout.rst
+19    0c2dea3   finish   +16.3      0          +5.6        0          0     12,557       19_first_clean_2_0.rst
+20    acf41c9   finish   +16.5      0          +6.0        0          0     12,522       20_stopped_clean_2_0.rst
+21    49a5c58   finish   +20.5      0          +6.1        0          0     12,452       21_clock_pin_slew.rst
+22    b8be379   finish   +15.4      0          +6.1        0          0     12,452       22_clean_2_0_abstract.rst
+23    b620a24   ECO      +15.9      0          +13.5       0          0     12,470       22_clean_2_0_abstract.rst
 ====  ========  =======  =========  =========  ==========  =========  ====  ===========  ============================
 
 Run 1 ran the flow scripts by hand on the netlist of commit 91cba89, before
@@ -85,6 +90,28 @@ sign-off's rules and cut resistances, and compared the flow's parasitics
 and timing with the sign-off's on that layout; its figures are the flow's
 timer on the new extraction. Run 18 is release 2.0's base layout, built
 from the merged RTL with spare cells, the buffers ahead of clock gates
-taken out and the hold margins set from run 17, with its trials. Its area
-includes the 91.5 um2 of spare cells.
+taken out and the hold margins set from run 17, with its trials. Its row
+gives trial g; trial h, the base of the next runs, read +16.5 and +6.0 ps.
+From run 18 on, the area includes the 91.5 um2 of spare cells.
+
+Run 19 is the first ``make signoff THREADS=8 SIGNOFF_JOBS=8
+SIGNOFF_FLAGS=--record`` on a clean checkout of release 2.0's layout
+(commit 0c2dea3, trial g): the abstract check failed, so the sign-off
+command did not run. Run 20 repeated it on commit acf41c9 (trial h) and
+was stopped after the layout, when the clock pins read up to 98.4 ps of
+slew at the typical corner against the limit of 60 ps. Run 21 is the fix,
+with its trials j to u; its row gives trial u, the layout at the head of
+main.
+Two clean starts of trial o at commit e603611 came before run 22: the
+first was spoilt when a second make in the same build folder ran the
+finish stage alongside it, and the second was stopped when the sign-off's
+slack check on the same layout read setup 4.1 ps short of the goal. Run 22
+is ``make signoff THREADS=8 SIGNOFF_JOBS=8 SIGNOFF_FLAGS=--record`` on a
+clean checkout of commit b8be379, which rebuilt trial t exactly (routed
+DEF md5 4b1789c9); it stopped at the project's abstract check at the fast
+corner, before the sign-off command ran. Run 23 rebuilt
+release 1.2's ECO database from a clean checkout of b620a24 with ``make
+eco-finish THREADS=8`` (routed ECO DEF md5 6df4af43, that of run 14) for
+the equivalence of run 22's final netlist with it ("Run 22: third clean
+run of release 2.0's layout, stopped by its views").
 
