@@ -381,7 +381,9 @@ The plan of the re-spin ("Macro-op cache: plan of the full-layer re-spin to
 specifications and the plan alone. The review gave F1 to F17, and the plan
 was fixed for each. G1 is a fault of the release procedure of release 1.2,
 found when its ``make signoff`` was repeated on a clean checkout of 4960183
-on a machine of the documented kind.
+on a machine of the documented kind. G2 was found by run 20, the second
+clean run of release 2.0's layout, and G3 by the sign-off's slack check on
+a trial of run 21.
 
 .. list-table::
    :header-rows: 1
@@ -401,7 +403,32 @@ on a machine of the documented kind.
      - High
      - ``make signoff`` runs each configuration in turn and prints the
        peak of the machine's memory in use.
-     - Run 19, peak printed by ``make signoff``
+     - ``make signoff`` prints its peak; not yet measured on release 2.0,
+       since no clean run reached the sign-off command (runs 19, 20 and 22)
+   * - G2
+     - Run 20, a clean run of trial h, read clock pins of up to 98.4 ps at
+       the typical corner against the 60 ps limit: spare flops piled onto
+       a few ungated nets, and a clock gate and two SRAM clock buffers hung
+       100 um out on one leaf's branch. The finish stage had reported
+       clock gates at the slow corner only (F14).
+     - High
+     - Spare flops get a tree of their own; SRAM clock taps stay within
+       60 um of their net's driver; a clock pin over 60 ps at the slow
+       corner moves to a nearby net of its gating domain arriving within
+       10 ps; ``make clock-slew`` reports every clock input at the
+       typical corner.
+     - Runs 20 and 21 (``make clock-slew``); the sign-off's clocks check and goals have not yet run on release 2.0's layout
+   * - G3
+     - The sign-off's slack check on run 21's trial o read setup +10.9 ps
+       against the +15 ps goal, on port paths into registers behind clock
+       gates whose branches the tree builder made a buffer or two
+       shallower than the rest (``lookup.skid_mark_q`` 50 ps before the
+       registers' mean), with hold cells on the same paths.
+     - High
+     - A clock buffer before each clock gate whose port registers come
+       more than 30 ps early on the placement estimate; the ECO stage
+       takes delay cells off paths short of setup where hold allows.
+     - Run 21, trials p to u, the sign-off's slack check on trials o, t and u (+10.9, +11.4 and +16.9 ps)
    * - F1
      - Spares add about 1,000 open outputs and about 100 constant
        registers, which the sign-off's structure check and the
@@ -410,7 +437,7 @@ on a machine of the documented kind.
      - The flow's equivalence step leaves the spare cells out of its copy
        of the netlist. The sign-off's structure, equivalence and RTL checks
        run on a layout with spares before the release run.
-     - Run 18; run 19, structure, equiv and rtl
+     - Run 18 (structure on trial g); run 22, equivalence with release 1.2 with the spares deleted
    * - F2
      - The design specification allowed four flops outside the chains. The
        spare flops add about 100 more, and skipping them by name would let
@@ -495,7 +522,7 @@ on a machine of the documented kind.
      - Medium
      - The gap is taken over the endpoints within 30 ps of failing, on
        2.0's own routed database.
-     - Run 18; run 19, slack
+     - Run 18; run 21, the sign-off's slack check
    * - F13
      - Removing a buffer clocks its gate and registers about one buffer
        delay earlier, which costs the paths into them setup.
@@ -503,7 +530,7 @@ on a machine of the documented kind.
      - The tree stage lists each removed buffer, the flow's setup repair
        after the tree sees the change, and the sign-off's setup and port
        skew judge it.
-     - Run 18; run 19, slack and clocks
+     - Run 18; run 21, the sign-off's slack check; its clocks check has not yet run
    * - F14
      - The slew check covered gate pins only, at an unstated corner, before
        the SRAM clocks were hung.
@@ -511,7 +538,7 @@ on a machine of the documented kind.
      - The finish stage reports the slowest gate pin at SS on extracted
        wires, and the sign-off's clock slew (typical corner, every clock
        pin) is a goal of at most 60 ps.
-     - Run 19, goals
+     - Runs 20 and 21 (``make clock-slew``); the sign-off's clocks check and goals have not yet run
    * - F15
      - A spare flop used by a fix becomes a functional flop outside every
        chain, and ``SDFHx1`` has only an inverted output.
@@ -534,5 +561,7 @@ on a machine of the documented kind.
      - Views are built once by ``make signoff``, and the release run reads
        the same build. The proof against release 1.2 reads the netlist of
        run 15's clean build of b620a24, and its record says so.
-     - Runs 19 and 20; the proof's run record
+     - Run 23 rebuilt release 1.2's ECO netlist; the proof against run
+       22's netlist is in "Run 22: third clean run of release 2.0's
+       layout, stopped by its views". No release run yet
 
