@@ -49,8 +49,8 @@ the figures below come from these two commits):
 - Function: the merged RTL passes the bench (12 runs), coverage and
   mutants through the sign-off configuration (`make ci` on 49a5c58: lock,
   design, bench, mutants and coverage passed; lines 99.84%, branches
-  99.60%, mutants 29 of 30 and control 20 of 20 as first read on the
-  merged RTL at 8fc74bd), and the final netlist is proved
+  99.60%, mutants 29 of 30 and control 20 of 20), and the final netlist
+  is proved
   equivalent to release 1.2's ECO netlist with `scan_en` held at 0 and the
   spares left out (runs 22 and 23).
 - Own checks on run 22's clean build passed for layers, floorplan,
@@ -100,7 +100,7 @@ head of main; the last column names the check and the run.
 | Static IR drop | 3% per rail | 1.63% | not yet measured | |
 | Instances | about 85,000 planned, corrected to about 72,000 | 71,989 placed cells | 71,458 cells without spares, fill and taps, 1,001 spares, 24 macros | `scripts/check_vt_share.py` (run 22) |
 | Throughput | 1.0 hit window per cycle, 1.0 micro-op per lane per cycle, hit latency at most 8 | 1.0, 1.0, 6 | same bench workload | bench |
-| Verification | coverage 90%, mutants 26/30 and 14/20 | patched copy: lines 99.8%, branches 99.6%, mutants 29/30, 20/20 | lines 99.84%, branches 99.60%, mutants 29/30, 20/20 | sign-off, coverage and mutants (`make ci`) |
+| Verification | coverage 90%, mutants 26/30 and 14/20 | patched copy: lines 99.8%, branches 99.6%, mutants 29/30, 20/20 | lines 99.84%, branches 99.60%, mutants 29/30, 20/20 | sign-off, coverage and mutants (`make ci` on 49a5c58) |
 | Router violations, LVS, DRC | none | none; DRC on 95 of 475 windows | router: none in every trial; LVS and DRC not yet run | flow |
 | Power | not above 129.9 mW; release 2.0's goal: not above 129.78 mW, spares included | 129.78 mW | 129.50 mW on trial o; trials t and u not yet measured | sign-off, power alone (run 21) |
 | Hold-repair cells | at most 1,000 ending at scan inputs and 2,600 in all, spares never counted | 950 and 3,567 | 93 and 1,684 (SI 93, D 1,069, SRAM 261, other logic 261), trial u | `scripts/hold_cells.py` (run 21) |
