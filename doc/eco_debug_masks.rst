@@ -6,6 +6,13 @@
 Macro-op cache: functional ECO for the crack mask debug read
 ============================================================
 
+This document describes release 1.2 as it was made, at commit b620a24.
+Release 2.0 merged the change into ``rtl/`` and ``tb/``; the patches in
+``eco/``, the ECO's sign-off configuration and the make targets named
+after release 1.1 are in that commit, not at the head of the repository,
+where the ECO stages take their patch set as make variables (README,
+"A functional ECO on release 2.0").
+
 1 Change
 ========
 

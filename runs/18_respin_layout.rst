@@ -86,8 +86,8 @@ the tree, and the sign-off's power check read 129.31 mW.
 
 Trial h (commit f424568, routed DEF md5 14861fc0) was the base of the
 clean runs 19 and 20, and of run 21's trials ("Run 21: clock-pin slew of
-release 2.0's layout, trials"); release 2.0's figures are given in
-"Macro-op cache: release 2.0". Trial g at commit 51ca022 (the same DEF at
+release 2.0's layout, trials"), where the later figures are given.
+Trial g at commit 51ca022 (the same DEF at
 0c2dea3, md5 542cc472) gave the following figures.
 
 =====================================  ====================================
