@@ -88,11 +88,29 @@ against release 1.2's ECO netlist as rebuilt in run 23:
 The checker's verdict named the one input held constant, ``scan_en`` at 0,
 and the 24 SRAM macros compared at their pins.
 
+One trial followed (trial v, on trial u's flow): the nets between the data
+ports and their port buffers were set ``dont_touch`` after the buffers were
+placed, so that no repair moved an input's first cell away from its pin.
+Its tree, setup (+20.5 ps in the flow) and hold (+6.1 ps) stayed as in
+trial u, with 1,643 hold cells and 12,189.1 um2 of cells without spares.
+The fill bus's hold at the fast corner then agreed within 1.3 ps, but a
+new worst setup port of the same group, ``l2fill_in_valid`` into the
+enable of the clock gate ``u_passthrough.u_gate_a``, read 6.7 ps worse
+through the view than the flat block explains, so the check failed again:
+
+::
+
+    v:  l2fill_*           core_clk   in hold       -200.0       8.1     -208.1     -205.2     0.0      -4.2       1.3  ok
+        l2fill_*           core_clk   in setup       546.7     311.6      235.0      238.2     0.0       3.6      -6.7  FAIL
+
+The change was not kept.
+
 4 Not done
 ==========
 
 - No check of the sign-off command ran in this run, and no figure record
   was written.
-- Neither a layout fix (first cells of the input ports kept at their
-  pins) nor a change of the check for the data ports' own drivers was
-  made; either needs a run of its own.
+- No fix of the abstract check's failure was kept: keeping the port nets
+  as placed (trial v) moved the residual to a clock-gate enable, and the
+  check was not changed to count the data ports' own drivers. The view's
+  treatment of a clock gate's enable arc was not examined.
