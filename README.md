@@ -72,6 +72,10 @@ the figures below come from these two commits):
   42.5 ps, registers 32.3 ps, spare flops 27.4 ps, SRAMs 22.0 ps against
   60 ps (trial t; run 20 had found 98.4 ps on the earlier layout).
 
+- Pictures of the candidate's routed layout: `runs/layout_2_0_candidate.png`
+  and, with the spare cells in red, `runs/spares.png` (`make spares-picture`);
+  both are drawn by `flow/picture.tcl` from the routed DEF of the CI build
+  of 49a5c58.
 - CI (`.ci/run` on a clean clone of 49a5c58 with an empty HOME) fails:
   its function part passes, and its layout part stops at the same abstract
   check after 20 minutes, so the checks after it in `make ci-layout` did
@@ -266,7 +270,9 @@ project keeps open is in [signoff/pending](signoff/pending).
   earlier than the estimate. The sign-off has not yet judged the port
   registers' skew (its bar is 45 ps) on release 2.0's layout.
 - The abstract check fails at the fast corner on release 2.0's layout
-  (4.9 ps unexplained on the fill bus's inputs in hold, run 22), so the
+  (4.9 ps unexplained on the fill bus's inputs in hold, run 22; with the
+  port nets kept as placed, 6.7 ps in setup at a clock gate's enable
+  instead), so the
   Liberty views of release 2.0 are not yet fit to hand off. The cause is
   the fill bus inputs' first cells standing away from their pins, which
   the view's lumped pin capacitance does not model; the fix is either to
