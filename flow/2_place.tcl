@@ -29,7 +29,44 @@ foreach inst $spare_cells {
 # Ports and electrical repair
 # ----------------------------------------------------------------------------
 
+# The port buffering passes over an input that already drives one buffer, as
+# the timed placement leaves on some; such an input gets a buffer at its pin
+# here, where its first cell stands beyond PORT_FIRST_CELL_REACH.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set skipped_loads [dict create]
+foreach port [all_inputs -no_clocks] {
+  set bterm [$block findBTerm [get_full_name $port]]
+  dict set skipped_loads [$bterm getName] [lsort [lmap iterm [[$bterm getNet] getITerms] {$iterm getId}]]
+}
 buffer_ports -buffer_cell $PORT_BUFFER_CELL
+set pin_buffers 0
+dict for {name loads} $skipped_loads {
+  set bterm [$block findBTerm $name]
+  set net [$bterm getNet]
+  if {[llength $loads] == 0 || [lsort [lmap iterm [$net getITerms] {$iterm getId}]] ne $loads} {
+    continue
+  }
+  set box [$bterm getBBox]
+  set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set farthest 0.0
+  foreach iterm [$net getITerms] {
+    lassign [[$iterm getInst] getLocation] x y
+    set farthest [expr {max($farthest, (abs($x - $pin_x) + abs($y - $pin_y)) / double($dbu))}]
+  }
+  if {$farthest <= $PORT_FIRST_CELL_REACH} {
+    continue
+  }
+  insert_buffer -buffer_cell $PORT_BUFFER_CELL -net $net \
+    -location [list [expr {$pin_x / double($dbu)}] [expr {$pin_y / double($dbu)}]] \
+    -buffer_name pin_buffer -net_name pin_buffer_net
+  incr pin_buffers
+}
+puts "place: $pin_buffers inputs that the port buffering passed over buffered at their pins"
+# The net between a data port and its buffer stays as it is: repair would
+# otherwise rebuffer it and move the first cell away from the pin again.
+set_dont_touch [get_nets -of_objects [concat [all_inputs -no_clocks] [all_outputs]]]
 estimate_parasitics -placement
 # The scan_en tree is held to the slew limit too, although both modes set
 # scan_en to a constant and the timer would otherwise pass over it.

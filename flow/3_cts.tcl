@@ -228,9 +228,6 @@ proc best_feed {iterm old_net delays} {
       set best_error $error
     }
   }
-  if {$best eq ""} {
-    error "no ungated clock net below [$old_net getName] within $::SRAM_CLOCK_REACH um of [[$iterm getInst] getName]"
-  }
   return $best
 }
 
@@ -238,7 +235,11 @@ set index 0
 set hung {}
 foreach entry $sram_clocks {
   lassign $entry iterm old_net
-  lassign [best_feed $iterm $old_net $SRAM_CLOCK_DELAY] feed tap
+  set best [best_feed $iterm $old_net $SRAM_CLOCK_DELAY]
+  if {$best eq ""} {
+    error "no ungated clock net below [$old_net getName] within $SRAM_CLOCK_REACH um of [[$iterm getInst] getName]"
+  }
+  lassign $best feed tap
   set buffer [odb::dbInst_create $block [$db findMaster $SRAM_CLOCK_BUFFER] sram_clock_buffer_$index]
   set net    [odb::dbNet_create $block sram_clock_$index]
   $net setSigType CLOCK
@@ -260,8 +261,10 @@ foreach entry $hung {
   foreach at_pin [arrivals [[$iterm getInst] getName]/clk] at_tap [arrivals $tap] {
     lappend delays [expr {$at_pin - $at_tap}]
   }
+  # With the SRAM buffers hung, a tap's slew can pass the limit, its own
+  # included; the buffer then stays on the net that it was first given.
   set better [lindex [best_feed $iterm $old_net $delays] 0]
-  if {$better ne [[$buffer findITerm A] getNet]} {
+  if {$better ne "" && $better ne [[$buffer findITerm A] getNet]} {
     [$buffer findITerm A] disconnect
     [$buffer findITerm A] connect $better
   }

@@ -136,6 +136,15 @@ set SCAN_SKIP_PATTERN       *stage1_q*
 set SCAN_SIBLING_ORDER      place
 set TIE_LO_CELL             TIELOx1_ASAP7_75t_R
 set PORT_BUFFER_CELL        BUFx2_ASAP7_75t_R
+# A data input's first cell stands within this many um of its pin, so that the
+# timing view's lumped pin capacitance gives the driver the delay that the
+# routed net gives it. The timed placement leaves its own buffers on some
+# inputs, up to 82 um from the pin, and the port buffering skips those ports;
+# with the first cell 75 um away the view read the fill bus's hold 4.9 ps
+# better than the block (run 22), and the enable of a clock gate 6.7 ps worse
+# in setup (trial v of run 22). Inputs along the data arrays keep their buffers
+# in the first rows beside the arrays, up to 52 um from the pin.
+set PORT_FIRST_CELL_REACH   10.0
 
 # ----------------------------------------------------------------------------
 # Spare cells
