@@ -382,8 +382,9 @@ specifications and the plan alone. The review gave F1 to F17, and the plan
 was fixed for each. G1 is a fault of the release procedure of release 1.2,
 found when its ``make signoff`` was repeated on a clean checkout of 4960183
 on a machine of the documented kind. G2 was found by run 20, the second
-clean run of release 2.0's layout, and G3 by the sign-off's slack check on
-a trial of run 21.
+clean run of release 2.0's layout, G3 by the sign-off's slack check on
+a trial of run 21, and G4 by the project's abstract check in run 22, the
+third clean run.
 
 .. list-table::
    :header-rows: 1
@@ -429,6 +430,22 @@ a trial of run 21.
        more than 30 ps early on the placement estimate; the ECO stage
        takes delay cells off paths short of setup where hold allows.
      - Run 21, trials p to u, the sign-off's slack check on trials o, t and u (+10.9, +11.4 and +16.9 ps)
+   * - G4
+     - Run 22's clean build failed the abstract check at the fast corner:
+       the Liberty view read the hold of ``l2fill_in_data[12]`` 4.9 ps
+       better than the flat block explains (bar 2 ps). About 100 inputs
+       of the fill bus had a repair buffer left by the timed placement as
+       their first cell, up to 82 um from the pin, which the port
+       buffering passes over; the view's lumped pin capacitance gives
+       their drivers more delay than the routed net. Keeping the port
+       nets untouched alone (trial v) moved the residual to a clock
+       gate's enable, 6.7 ps in setup.
+     - High
+     - Such inputs get a buffer at the pin where their first cell stands
+       beyond 10 um, and the nets between ports and their buffers are
+       ``dont_touch``.
+     - ``make check-abstract``: runs 22 (fail) and 24 (trial w, largest
+       residual 1.0 ps), and the clean run 25
    * - F1
      - Spares add about 1,000 open outputs and about 100 constant
        registers, which the sign-off's structure check and the

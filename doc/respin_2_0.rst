@@ -231,7 +231,8 @@ This plan is kept as it was reviewed and fixed. The build differs from it
 in the points below, each with the run that decided it ("Run 18: base
 layout of release 2.0 and its trials", "Run 20: second clean run of
 release 2.0, stopped on clock-pin slew", "Run 21: clock-pin slew of
-release 2.0's layout, trials").
+release 2.0's layout, trials", "Run 24: input ports buffered at their
+pins, trial w").
 
 - The spare flops are taken off the core clock net before the tree is
   built, since the tree builder reshaped the tree around them as sinks and
@@ -253,9 +254,18 @@ release 2.0's layout, trials").
 - The tree's leaves aim at 50 ps of slew at the slow corner in place of
   the builder's default, which took 93 buffers out of the tree and brought
   the power under release 1.2's figure (trial h).
-- The tree of the merged design has 8 to 10 single-fanout buffers ahead of
-  clock gates, not 11, depending on the trial; the stage removes every one
-  it finds and lists them.
+- The tree of the merged design has 5 to 10 single-fanout buffers ahead of
+  clock gates, not 11, depending on the trial. Since run 21 the stage
+  keeps a buffer where the gate would see more slew on the buffer's input
+  net than the leaves aim at, and lists each one; on release 2.0's layout
+  it removed 1 and kept 4 (run 24).
+- The ECO stage aims setup at +20 ps in the flow, since the sign-off
+  counted the port budgets from a reference register up to 8 ps later than
+  the flow's (run 21, trial u).
+- Every data input whose first cell stands more than 10 um from its pin
+  gets a buffer at the pin, and the nets between ports and their buffers
+  are untouched, so that the Liberty views match the block (run 24, trial
+  w; finding G4).
 - The earlier stages' hold margin is 5 ps and the ECO stage's 6 ps, with
   their basis in the flow's settings (trial g).
 - The proof against release 1.2 reads release 1.2's ECO netlist as rebuilt

@@ -16,7 +16,9 @@ extracted parasitics after routing); the sign-off command's figures are in
 the records. Overflow counts gcell edges over their full capacity; the
 global router also reported edges over the adjusted capacity that still had
 free tracks, which are not overflow. Area is standard-cell area with scan,
-buffers and the tree, without macros, fill or taps.
+buffers, the tree and the 164.7 um2 of well taps, without macros or fill;
+the hold-cell check's cell area, which the README and release notes give,
+leaves the taps out.
 
 The runs are as follows.
 
@@ -46,6 +48,8 @@ Run   Commit    Stage    WNS (ps)   TNS (ps)   Hold (ps)   Overflow   DRC   Area
 21    49a5c58   finish   +20.5      0          +6.1        0          0     12,452       21_clock_pin_slew.rst
 22    b8be379   finish   +15.4      0          +6.1        0          0     12,452       22_clean_2_0_abstract.rst
 23    b620a24   ECO      +15.9      0          +13.5       0          0     12,470       22_clean_2_0_abstract.rst
+24    7171505   finish   +22.5      0          +6.0        0          0     12,479       24_input_pin_buffers.rst
+25    7171505   finish   +22.5      0          +6.0        0          0     12,479       25_clean_signoff_2_0.rst
 ====  ========  =======  =========  =========  ==========  =========  ====  ===========  ============================
 
 Run 1 ran the flow scripts by hand on the netlist of commit 91cba89, before
@@ -115,3 +119,10 @@ eco-finish THREADS=8`` (routed ECO DEF md5 6df4af43, that of run 14) for
 the equivalence of run 22's final netlist with it ("Run 22: third clean
 run of release 2.0's layout, stopped by its views").
 
+Run 24 is trial w, built in a trial folder from trial u's netlist: every
+data input that the port buffering passed over gets a buffer at its pin,
+and the port nets are left untouched; it is the fix of run 22's abstract
+check. Run 25 is ``make signoff THREADS=8 SIGNOFF_JOBS=12
+SIGNOFF_FLAGS=--record`` on a clean checkout of commit 7171505, which
+rebuilt trial w exactly (routed DEF md5 44b3721a) and ran the whole
+sign-off command ("Run 25: clean sign-off of release 2.0").
