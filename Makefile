@@ -338,6 +338,16 @@ check-floorplan-fail: cts
 	  exit 1; \
 	fi; \
 	echo "check-floorplan-fail: bad settings rejected as expected"
+	@mkdir -p $(BUILD_DIR)/cases; status=0; \
+	sed -E 's/^DIEAREA .*/DIEAREA ( 0 0 ) ( 187866 243000 ) ;/' $(LAYOUT_DIR)/1_floorplan.def > $(BUILD_DIR)/cases/floorplan_grown.def; \
+	$(PYTHON) flow/check_floorplan.py --lef-dir $(TECH_DIR) --settings flow/settings.tcl \
+	  --floorplan $(BUILD_DIR)/cases/floorplan_grown.def > $(BUILD_DIR)/cases/floorplan_grown.log 2>&1 || status=$$?; \
+	grep "die .* the frozen outline" $(BUILD_DIR)/cases/floorplan_grown.log || status=2; \
+	if [ $$status -ne 1 ]; then \
+	  echo "check-floorplan-fail: expected exit 1 and the outline's failure on a grown die, got $$status"; \
+	  exit 1; \
+	fi; \
+	echo "check-floorplan-fail: grown die rejected as expected"
 
 early-placed: place
 	signoff run $(SIGNOFF_TOML) -j $(SIGNOFF_JOBS) --early $(LAYOUT_DIR)/2_place.def --out $(SIGNOFF_DIR)/early-placed

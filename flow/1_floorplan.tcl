@@ -44,9 +44,13 @@ foreach lib [$db getLibs] {
 
 set site_width  [expr {double([$site getWidth]) / $dbu}]
 set row_height  [expr {double([$site getHeight]) / $dbu}]
-set core_area   [expr {($cell_area + $macro_area) * 100.0 / $CORE_UTILIZATION}]
-set core_width  [expr {round(sqrt($core_area / $CORE_ASPECT_RATIO) / $site_width) * $site_width}]
-set core_height [expr {round($core_area / $core_width / $row_height) * $row_height}]
+if {[llength $CORE_SIZE] == 2} {
+  lassign $CORE_SIZE core_width core_height
+} else {
+  set core_area   [expr {($cell_area + $macro_area) * 100.0 / $CORE_UTILIZATION}]
+  set core_width  [expr {round(sqrt($core_area / $CORE_ASPECT_RATIO) / $site_width) * $site_width}]
+  set core_height [expr {round($core_area / $core_width / $row_height) * $row_height}]
+}
 set die_width   [expr {$core_width + 2 * $CORE_MARGIN}]
 set die_height  [expr {$core_height + 2 * $CORE_MARGIN}]
 

@@ -13,6 +13,9 @@ UTILIZATION     = 56.0
 UTILIZATION_TOL = 0.5
 ASPECT_RATIO    = 1.3
 ASPECT_TOL      = 0.01
+# Die of release 1.0, frozen with the RTL and kept by every later release
+DIE_OUTLINE     = (187.272, 242.190)
+DIE_TOL         = 0.0005
 CHAINS_CORE     = 28
 CHAINS_FABRIC   = 1
 CHAIN_MAX       = 650
@@ -249,6 +252,10 @@ def check_outline(design, masters, settings, core):
     margin = float(settings.get("CORE_MARGIN", "0"))
     core_width  = die_width - 2 * margin
     core_height = die_height - 2 * margin
+    note("die %.3f x %.3f um" % (die_width, die_height))
+    if abs(die_width - DIE_OUTLINE[0]) > DIE_TOL or abs(die_height - DIE_OUTLINE[1]) > DIE_TOL:
+        fail("die %.3f x %.3f um, the frozen outline is %.3f x %.3f um"
+             % (die_width, die_height, DIE_OUTLINE[0], DIE_OUTLINE[1]))
     aspect = core_height / core_width
     note("core %.3f x %.3f um, aspect %.3f" % (core_width, core_height, aspect))
     if abs(aspect - ASPECT_RATIO) > ASPECT_TOL:

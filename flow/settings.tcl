@@ -56,6 +56,12 @@ set DONT_USE_EXCEPT         {HB*}
 # ----------------------------------------------------------------------------
 
 set CORE_UTILIZATION        56
+# Core of release 1.1 (run 6), kept by every later release so that the
+# outline, pins and macro places stay. Sized by the utilization alone, the
+# merged RTL's larger netlist grew the die from 187.272 x 242.190 um to
+# 187.866 x 243.000 um (run 25); the utilization then reads 56.4%. Empty,
+# the core follows CORE_UTILIZATION and CORE_ASPECT_RATIO.
+set CORE_SIZE               {182.952 237.870}
 set CORE_ASPECT_RATIO       1.3
 set CORE_MARGIN             2.16
 set PLACE_SITE              asap7sc7p5t
