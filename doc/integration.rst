@@ -15,28 +15,27 @@ processor. The function of each port is given in "Macro-op cache: interface
 specification", and the design behind it in "Macro-op cache: design
 specification".
 
-These notes describe the block at the head of the repository: the
-candidate for release 2.0, a full-layer re-spin from a new base layout,
-which is not yet signed off. The signed-off release is 1.2. Release 2.0's
+These notes describe release 2.0 as it stands: not yet released. Its
+candidate, commit 7171505, was signed off by run 25 (``make signoff`` on a
+clean checkout), but its die had grown to 187.866 x 243.000 um with the
+merged netlist; the head of the repository restores release 1.1's outline
+of section 1.1 and is not yet signed off ("Run 26: release 1.1's outline
+restored, trial x"). The released block is still 1.2. Release 2.0's
 function is release 1.2's: a debug read of array 3 returns the crack mask
 of a set and way, now from the RTL (section 11). Its layout keeps release
 1.1's outline, pins and pin order, macro places, grid, scan chains
 reordered along the clock tree and port budgets, and adds spare cells for
 metal-only fixes (section 12); the clock tree, the placement of the
-standard cells and the hold repair are new.
+standard cells, the input buffers and the hold repair are new.
 
-The measured figures of sections 3, 5 and 6 are release 1.1's, from run
-11, ``make signoff`` on a clean checkout of that commit, and release
-1.2's ECO left them as they were. Release 2.0's layout will change the
-clock arrivals, skew and power, and these sections take its figures once
-its sign-off has run; what has been measured on it so far is in section 10
-and in the run records ("Run 21: clock-pin slew of release 2.0's layout,
-trials", "Run 22: third clean run of release 2.0's layout, stopped by its
-views"). The outline, pins, port budgets and grid are those of release
-1.0, and their figures come from run 6, the sign-off run on release 1.0's
-layout ("Macro-op cache: layout runs"). Figures that rest on the SRAM
-models are estimates (section 9), and figures that no run gives are marked
-as not yet measured.
+The measured figures of sections 2.3, 3, 6 and 7 are those of run 25
+("Run 25: clean sign-off of release 2.0"), the signed-off candidate,
+unless a section names another run; the restored outline's own figures
+take their place once it is signed off. The outline, pins, port budgets
+and grid are those of release 1.0, and their figures come from run 6, the
+sign-off run on release 1.0's layout ("Macro-op cache: layout runs").
+Figures that rest on the SRAM models are estimates (section 9), and
+figures that no run gives are marked as not yet measured.
 
 1.1 Outline
 -----------
@@ -202,22 +201,27 @@ buffer at its pin. The 24 inputs that the block does not read
 (``ahb_hsize``, ``ahb_haddr[1:0]``, ``ahb_htrans[0]`` and
 ``ahb_hwdata[31:14]``) have no load.
 
-The input capacitance that the slow Liberty view gives each group is as
-follows. The fill and pass-through inputs carry a long wire to their first
-buffer.
+The input capacitance that the slow Liberty view of run 25 gives each
+group is as follows. The ``fill_mop`` inputs enter along the west edge in
+front of the data arrays and carry a wire of 37 to 52 um to their first
+buffer; every other data input has its first cell within 10 um of its pin
+where the rows allow ("Run 24: input ports buffered at their pins, trial
+w"), so that the view's lumped capacitance gives the core's driver the
+delay that the routed net gives it.
 
 ====================================  ===================
 Inputs                                Largest capacitance
 ====================================  ===================
-``fill_*``                            15.9 fF
-``scan_en``, ``scan_in``              14.0 fF
-``clk``                               9.6 fF
-``hclk``                              9.0 fF
-``l2fill_in_*``                       8.0 fF
-``rename_ready``                      2.6 fF
-``flush_*``                           2.0 fF
+``fill_mop``                          16.1 fF
+``clk``                               11.7 fF
+``hclk``                              7.5 fF
+``rename_ready``                      5.1 fF
+``scan_en``, ``scan_in``              4.5 fF
+``flush_*``                           3.7 fF
+``l2fill_in_*``                       3.0 fF
+``fill_*`` other than ``fill_mop``    2.4 fF
 ``ahb_*``                             1.7 fF
-``fetch_*``                           1.4 fF
+``fetch_*``                           1.5 fF
 ``rst_n``                             1.2 fF
 ====================================  ===================
 
@@ -242,7 +246,7 @@ clock. Their crossing is inside the block.
      - 909 ps (1.10 GHz)
      - 10 ns
      - 30 ps, 8 ps
-     - 16,237 registers, 24 SRAM macros
+     - 16,236 registers, 91 spare flops, 24 SRAM macros
    * - ``hclk``
      - ahb_clk
      - 2.5 ns (400 MHz)
@@ -259,54 +263,59 @@ tree. The ``hclk`` tree is a small one in the south-east.
 -------------------
 
 The core balances its tree against the block's insertion delay. The
-arrivals below are run 11's, in the functional mode with extracted
-parasitics, with run 6's (release 1.0) for comparison. Each is midway
-between the early and the late arrival with the 5% derates, and all are the
-sign-off's own.
+arrivals below are the sign-off's own, in the functional mode with
+extracted parasitics: the mean over the registers, midway between the
+early and the late arrival with the 5% derates, for run 25 and for release
+1.1 (run 11).
 
-=========  =================  ======  ========  ========  ========  ===========
-Clock      Sinks              Corner  Mean      Least     Most      Mean, run 6
-=========  =================  ======  ========  ========  ========  ===========
-core_clk   16,237 registers   SS      400.7 ps  389.8 ps  430.2 ps  396.3 ps
-core_clk   16,237 registers   FF      219.8 ps  211.4 ps  242.4 ps  217.5 ps
-ahb_clk    96 registers       SS      120.0 ps  119.5 ps  120.5 ps  122.0 ps
-ahb_clk    96 registers       FF      63.1 ps   62.6 ps   63.9 ps   64.0 ps
-=========  =================  ======  ========  ========  ========  ===========
+=========  ======  ==============  ==============
+Clock      Corner  Mean, run 25    Mean, run 11
+=========  ======  ==============  ==============
+core_clk   SS      384.5 ps        400.7 ps
+core_clk   TT      272.9 ps        not given
+core_clk   FF      209.9 ps        219.8 ps
+ahb_clk    SS      87.8 ps         120.0 ps
+ahb_clk    TT      61.0 ps         not given
+ahb_clk    FF      46.6 ps         63.1 ps
+=========  ======  ==============  ==============
 
-The tree is built as in release 1.0, and the mean of ``core_clk`` arrives
-4.4 ps later at SS and 2.3 ps later at FF; the cause was not traced. The
-SRAM macros hang on the same tree but are not among these
-sinks. Their arrivals rest on the SRAMs' clock pin models and are
-estimates (section 9).
+The spread of the ``clk`` registers' arrivals (the sign-off's clock skew)
+is 110.3 ps in run 25; the registers on port paths stay within 29.2 ps of
+the mean (section 3.2). The SRAM macros hang on the same tree, each behind
+a clock buffer of its own, and are not among these sinks. Their arrivals
+rest on the SRAMs' clock pin models and are estimates (section 9).
 
 The port budgets of section 2 count from a reference register at the mean
 (``at_mean_arrival`` in the SDC), which the sign-off picks at each corner.
 So that they hold in the core, the core's clock must reach ``clk`` earlier
 than the core's registers at the block's ports by the register mean of the
-table, 401 ps at SS and 220 ps at FF, and ``hclk`` earlier by 120 ps and 63
-ps. The Liberty views carry the same insertion delay in their arcs (section
-7.1), and the hand-off SDCs name the reference register (section 7).
+table, 385 ps at SS and 210 ps at FF in run 25, and ``hclk`` earlier by 88
+ps and 47 ps. The Liberty views carry the same insertion delay in their
+arcs (section 7.1), and the hand-off SDCs name the reference register
+(section 7).
 
 3.2 Skew and slew
 -----------------
 
-The register arrivals of ``clk`` spread over 40.4 ps at SS and 31.0 ps at
-FF. The port budgets need only the registers on port paths to stay close
-to the mean, and the sign-off's clock check gives these figures of run 11
-(run 6's in parentheses).
+The port budgets need only the registers on port paths to stay close to
+the mean, and the sign-off's clock check gives these figures of run 25
+(release 1.1's of run 11 in parentheses).
 
 ==========================  ==============  ==============  ==============  ==========
 Figure                      SS              TT              FF              Limit
 ==========================  ==============  ==============  ==============  ==========
-``clk`` port registers,     29.5 (24.5) ps  18.4 (14.2) ps  14.5 (12.1) ps  45.5 ps
+``clk`` port registers,     29.2 (29.5) ps  17.9 (18.4) ps  11.9 (14.5) ps  45.5 ps
 most from the mean
-``hclk`` port registers,    0.5 (0.5) ps    0.6 (0.6) ps    0.8 (0.9) ps    125 ps
+``hclk`` port registers,    1.9 (0.5) ps    1.5 (0.6) ps    1.3 (0.8) ps    125 ps
 most from the mean
-Clock-pin slew, largest                     30.7 (31.0) ps                  60 ps
+Clock-pin slew, largest                     54.5 (30.7) ps                  60 ps
 ==========================  ==============  ==============  ==============  ==========
 
-The ``clk`` figure covers 3,051 port registers and the ``hclk`` figure 75.
-Their limits are 5% of each clock's period.
+The ``clk`` figure covers 3,050 port registers and the ``hclk`` figure 75.
+Their limits are 5% of each clock's period. The largest clock-pin slew is
+at ``u_xing_core.payload_q[11]``; on trial x of run 26 the flow's own
+report reads 59.8 ps at a clock gate of the queue, the closest that any
+release 2.0 layout came to the limit.
 
 4 Resets
 ========
@@ -472,38 +481,40 @@ the default arrays break the deck's cut spacing.
 ---------------
 
 The static drop is at most 3% of 0.70 V, 21 mV, on each net, counted from
-the block's straps. Runs 6 and 11 take each strap at 0.70 V (or 0 V) over
-its whole length and find the same drops, below.
+the block's straps. Runs 6, 11 and 25 take each strap at 0.70 V (or 0 V)
+over its whole length; run 25 finds the drops below, within 0.1 mV of run
+11's.
 
-=======  ==========  =========  ============  ===================================
-Net      Worst drop  Share      Average drop  Worst place
-=======  ==========  =========  ============  ===================================
-``VDD``  11.4 mV     1.63%      0.49 mV       Metadata macro of way 5, x 35.2 um,
-                                              y 223.9 um
-``VSS``  10.3 mV     1.47%      0.55 mV       Tag macro of way 0, x 12.1 um,
-                                              y 214.8 um
-=======  ==========  =========  ============  ===================================
+=======  ==========  =========  ===================================
+Net      Worst drop  Share      Worst place
+=======  ==========  =========  ===================================
+``VDD``  11.4 mV     1.63%      Metadata macro of way 5, x 35.2 um,
+                                y 223.9 um
+``VSS``  10.4 mV     1.48%      Tag macro of way 0, x 12.1 um,
+                                y 214.8 um
+=======  ==========  =========  ===================================
 
 The drop is computed with the power below, at the typical corner with the
 activity of the testbench's workload run. That run has no cell delays, so
 glitch power is left out.
 
-=====================================================  ==========  ==========
-Power                                                  Run 6       Run 11
-=====================================================  ==========  ==========
-Clock network                                          8.1 mW      8.2 mW
-Registers                                              9.7 mW      10.0 mW
-Other standard cells                                   14.7 mW     14.2 mW
-SRAM macros, from their Liberty views                  75.0 mW     74.9 mW
-SRAM macros, assumed (2.0 mW a data macro, 0.4 mW a    22.4 mW     22.4 mW
-tag or metadata macro)
-Total                                                  129.9 mW    129.7 mW
-=====================================================  ==========  ==========
+=====================================================  ==========  ==========  ==========
+Power                                                  Run 6       Run 11      Run 25
+=====================================================  ==========  ==========  ==========
+Clock network                                          8.1 mW      8.2 mW      7.1 mW
+Registers                                              9.7 mW      10.0 mW     10.1 mW
+Other standard cells                                   14.7 mW     14.2 mW     14.1 mW
+SRAM macros, from their Liberty views and the assumed  97.4 mW     97.3 mW     97.4 mW
+2.0 mW a data macro and 0.4 mW a tag or metadata macro
+Total                                                  129.9 mW    129.7 mW    128.6 mW
+=====================================================  ==========  ==========  ==========
 
 Run 11 is release 1.1, whose scan chains follow the clock tree and whose
 hold repair added 3,566 cells in place of 17,453. The hold cells take
 0.30 mW of the other standard cells (0.91 mW in run 6), and the longer
-scan links add 0.24 mW to the registers.
+scan links add 0.24 mW to the registers. Run 25 is release 2.0's
+candidate, with 2,033 hold cells, the 1,001 spares and the tree's leaves
+aimed at 50 ps of slew.
 
 The worst drop of each net lies at the SRAM macros of the north strip, and
 three quarters of the power is macro power. The drop is therefore an
@@ -515,12 +526,11 @@ with the core's actual feed is not yet measured.
 ================
 
 ``make views`` builds every view of the routed block into one folder,
-``build/views``. The views of release 2.0 will come from the base
-layout's routed database, ``build/layout/7_finish.odb``, as ``make
-signoff`` builds it, the database that the sign-off command judges; run 22
-built them, and its abstract check failed at the fast corner (section 10),
-so they are not yet fit to hand off. The views of release 1.2 came from its
-ECO database. A functional
+``build/views``. The views of release 2.0 come from the base layout's
+routed database, ``build/layout/7_finish.odb``, as ``make signoff`` builds
+it, the database that the sign-off command judges; run 25 built them and
+passed every check below on them, and the manifest is in "Macro-op cache:
+release 2.0". The views of release 1.2 came from its ECO database. A functional
 ECO's views come from its own database, built by ``make eco-views`` into
 ``build/eco/views`` with the same files and checks, as release 1.2's were.
 ``make views`` checks the GDS and LEF for shapes on M8, M9, V7 and V8, and
@@ -576,20 +586,18 @@ Each SDC names the register that its port delays count from, the one
 nearest the mean clock arrival at SS and FF on the routed netlist in
 OpenSTA. In ``shift`` mode OpenSTA passes only the falling edge of ``clk``
 through a clock gate that ``scan_en`` holds open, so the ``clk`` reference
-of that mode is an ungated register. The pins of release 1.1 (run 11) are
-as follows.
+of that mode is an ungated register. The pins are as follows in release 2.0 (run 25).
 
 =======  ========  ================================================================================
 Mode     Clock     Reference pin
 =======  ========  ================================================================================
-func     core_clk  ``u_window_lookup.masks_table.gen_set[58].gen_way[6].mask_q[6]$_SDFF_PP0_/CLK``
-shift    core_clk  ``u_uop_dispatch.u_queue.read_rows[2]$_SDFF_PP0_/CLK``
-both     ahb_clk   ``u_xing_fabric.u_acknowledge_sync.stage1_q$_DFF_P_/CLK``
+func     core_clk  ``u_uop_dispatch.u_queue.g_slot[7].slot_uop[21]$_DFF_P_/CLK``
+shift    core_clk  ``u_uop_dispatch.u_control.bank_row[16]$_SDFF_PP0_/CLK``
+both     ahb_clk   ``u_xing_fabric.predictor_pending_q$_SDFFE_PP0P_/CLK``
 =======  ========  ================================================================================
 
-In release 1.2 the functional mode's ``core_clk`` pin is
-``u_uop_dispatch.u_queue.g_bank[0].u_bank.g_entry[4].u_entry.uop[97]$_DFF_P_/CLK``,
-the register now nearest the mean arrival; the other pins are as above.
+The pins differ from release to release, since each is the register
+nearest the mean on its own layout; each release's SDCs name their own.
 
 ``make check-view-sdc`` reads both SDCs in an OpenSTA session in which
 every ``source`` command fails, so that the helper is out of reach, and
@@ -634,7 +642,15 @@ to within 2 ps, or the check fails.
 
 After these parts no group differed by more than 1.3 ps at either corner
 in the build of run 7, and the check passed again, within 2 ps, on release
-1.1 in run 11; the sizes in the table are run 7's.
+1.1 in run 11; the sizes in the table are run 7's. On release 2.0 (run 25)
+the largest residual was 1.0 ps. Run 22 had failed the check by 4.9 ps,
+where the first cells of about 100 fill-bus inputs stood up to 82 um from
+their pins: the view lumps a port's net into its pin capacitance, and the
+core's driving cell sees more delay on a lumped load than on the routed
+wire. Release 2.0 keeps every data input's first cell within 10 um of its
+pin where the rows allow, so that no part needs to be added for the data
+ports' own drivers ("Run 24: input ports buffered at their pins, trial
+w").
 The check has no generated clock to account for, since the block has none.
 
 A top that times the block through its Liberty view must therefore count
@@ -799,10 +815,10 @@ macros. The sign-off marks the same figures as estimates.
 10 Open items
 =============
 
-Run 11, ``make signoff`` from a clean checkout of commit 598dcc8 (release
-1.1), ended with the verdict SIGNOFF PASS and wrote the sign-off's run
-record, as run 7 had for release 1.0. The open items and known weaknesses
-of the block are as follows.
+Run 25, ``make signoff`` from a clean checkout of commit 7171505 (release
+2.0's candidate), ended with the verdict SIGNOFF PASS macro_op_cache: 28 passed and wrote the
+sign-off's run record. The open items and known weaknesses of the block
+are as follows.
 
 .. list-table::
    :header-rows: 1
@@ -811,40 +827,48 @@ of the block are as follows.
    * - Item
      - Figure
      - Source
+   * - Release run
+     - Release 2.0's release run (``signoff run ... --release``) has not
+       yet run; until it passes, 2.0 is signed off but not released, and
+       release 1.2 stays the released block
+     - Run 25
    * - SRAM layout
      - The 24 SRAM macros are empty cells in the GDS (section 9)
-     - Run 11 GDS
+     - Run 25 GDS
    * - SRAM models
      - Timing, clock arrival, power and drop at the macros are estimates.
-       The worst setup slack, 20.9 ps at SS, runs from ``flush_thread`` into
-       a register; the worst into a macro, 22.5 ps, ends at the address of
-       the tag macro of way 1
-     - Run 11, slack
+       The worst setup slack, +26.1 ps at SS, runs from ``flush_thread``
+       into ``lookup.skid_valid_q``; the worst into a macro, +32.2 ps,
+       ends at the address of the tag macro of way 7
+     - Run 25, slack
    * - Hold margin
-     - 10.6 ps at FF in both modes, at the write data of the data macro of
-       way 2, whose fakeram view asks 50 ps of hold
-     - Run 11, slack
+     - +5.1 ps at FF in both modes, against the goal of +5 ps, at the write
+       data of the data macro of way 7, whose fakeram view asks 50 ps of
+       hold. The SRAM clocks arrive over a wider spread than in release
+       1.1 (384 to 571 ps at SS on the placement estimate)
+     - Run 25, slack; run 24
    * - Hold-repair cells
-     - 3,566, of which 868 come from skew of 10 to 30 ps between clock-gate
-       branches at FF, within the tree's own limit; a trial that takes out
-       the 11 single-fanout buffers before clock gates saved 227 and is not
-       in release 1.1
-     - Run 10
+     - 2,033 against the target of 2,600: 113 at scan inputs, 1,496 at
+       data inputs, 304 at SRAM inputs, 120 at other logic
+     - Run 25, ``make check-hold-cells``
    * - Supply feed
      - The 1.63% drop assumes straps held at 0.70 V over their length. Fed
        at their ends only they would drop about 240 mV (section 6.1). The
        drop with the core's feed is not yet measured
-     - Runs 6 and 11, ir, and estimate
+     - Runs 6 and 25, ir, and estimate
    * - M6 strap share
      - 14.0% against the limit of 15%, 35 tracks of margin
      - Run 6 floorplan
    * - Liberty views
-     - SS and FF only, no typical view
-     - Hand-off views
+     - SS and FF only, no typical view. The ``fill_mop`` inputs' first
+       cells stand 37 to 52 um from their pins, in front of the data
+       arrays, which a lumped pin capacitance models least exactly; their
+       residual in the abstract check stayed within 1 ps
+     - Hand-off views; run 25, abstract
    * - DRC coverage
-     - The deck ran on 95 of the die's 475 windows. 67,862 markers in 12
-       rules that stock blocks also break were not judged
-     - Run 11, drc
+     - The deck ran on 95 of the die's 475 windows. 70,320 markers
+       in 13 rules that stock blocks also break were not judged
+     - Run 25, drc
    * - Reset to ``fetch_ready``
      - About 80 ``clk`` cycles by the design specification. The testbench
        checks a window of 64 to 130 cycles, and the exact count is not yet
@@ -860,22 +884,14 @@ of the block are as follows.
        pointer) changes only ``rename_uop`` in slots presented with
        ``rename_valid`` low, which the interface specification leaves
        unspecified
-     - Run 11, mutants
-   * - Release 2.0 not signed off
-     - No clean ``make signoff`` of release 2.0's layout has reached the
-       sign-off command. Run 22 stopped at the abstract check: at the fast
-       corner the fill bus's inputs read hold 4.9 ps better through the
-       Liberty view than the flat block explains (bar 2 ps). The
-       sign-off's slack check alone read setup +11.4 ps on run 21's trial
-       t against the +15 ps goal. IR drop, DRC, LVS, clock skew of the port
-       registers and the other sign-off checks have not run on release
-       2.0's layout
-     - Runs 21 and 22
+     - Run 25, mutants
+   * - Metal-only ECO
+     - No metal-only ECO has been made on the spares yet; the ECO stages
+       of ``flow/eco`` import new cells (section 12)
+     - Not exercised
    * - Test time
-     - Closed. ``make ci`` took 1,157 s from a clean clone of commit
-       e7ca242 with an empty HOME, with the bench, mutants and coverage of
-       the frozen design and of the ECO's patched copy beside the layout.
-       The ECO's layout is left to ``make signoff``
+     - ``make ci`` passed on a clean clone of commit 7171505 with an empty
+       HOME in 2,711 s, with other runs beside it; {CI_IDLE}
      - CI run on this machine
 
 11 Crack mask read of array 3
@@ -892,7 +908,7 @@ In release 2.0 the read is part of the RTL and the testbench. Releases 1.0
 and 1.1 returned 0 for array 3. Release 1.2 added the read as a functional
 ECO on release 1.1's routed database ("Macro-op cache: functional ECO for
 the crack mask debug read"), which added 339 cells, removed 145 and moved
-no start cell. Release 2.0's final netlist (run 22) is proved equal to
+no start cell. Release 2.0's final netlist (run 25) is proved equal to
 release 1.2's ECO netlist as rebuilt from its commit (run 23), in
 functional mode with ``scan_en`` held at 0 and the spare cells left out.
 The sign-off figures of the ECO were as follows.
@@ -915,8 +931,8 @@ design specification", section 15). Each cluster holds two ``NAND2xp5``,
 two ``NOR2xp33``, two ``INVx1``, one ``BUFx2``, one ``AOI21xp5``, one
 ``AO22x1`` and one ``SDFHx1``, all RVT, and a ``TIELOx1`` that holds every
 input of the cluster low. Every point of the standard-cell area lies within
-15 um of a cluster centre (14.67 um at most in run 18, 14.65 um in run 21's
-trial u), and ``make check-spares`` holds the routed DEF to it. The spares take 91.5 um2 and are
+15 um of a cluster centre (14.62 um at most in run 25), and ``make
+check-spares`` holds the routed DEF to it. The spares take 91.5 um2 and are
 counted in the placed cells, never in the hold-repair cells. The picture
 ``runs/spares.png`` shows their places.
 
@@ -926,7 +942,12 @@ the south-west) and ``KIND`` is ``nand2``, ``nor2``, ``inv``, ``buf``,
 ``aoi21``, ``ao22``, ``flop`` or ``tie``. The spare flops' clock pins are
 on a tree of their own, fed from the net of the ``clk`` tree's root buffer
 (``core_clock_root_spares`` and the buffers named after its net), so every
-spare flop is clocked by ``clk`` behind no clock gate. A fix that uses one
+spare flop is clocked by ``clk`` behind no clock gate. The same small
+tree also feeds five clock pins that the tree stage moved off slow
+branches of the register tree in release 2.0: the clock gates
+``u_passthrough.u_gate_a``, ``u_passthrough.u_gate_b``,
+``u_uop_dispatch.u_crossbar.u_gate`` and ``u_xing_core.u_response_gate``,
+and the clock buffer of one SRAM (run 25's tree stage). A fix that uses one
 times it against its new neighbours with its own arrival, which the tree
 does not balance with the registers'. A metal-only fix proceeds as
 follows.

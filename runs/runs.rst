@@ -50,6 +50,7 @@ Run   Commit    Stage    WNS (ps)   TNS (ps)   Hold (ps)   Overflow   DRC   Area
 23    b620a24   ECO      +15.9      0          +13.5       0          0     12,470       22_clean_2_0_abstract.rst
 24    7171505   finish   +22.5      0          +6.0        0          0     12,479       24_input_pin_buffers.rst
 25    7171505   finish   +22.5      0          +6.0        0          0     12,479       25_clean_signoff_2_0.rst
+26    672eaa1   finish   +21.1      0          +6.2        0          0     12,535       26_outline_restored.rst
 ====  ========  =======  =========  =========  ==========  =========  ====  ===========  ============================
 
 Run 1 ran the flow scripts by hand on the netlist of commit 91cba89, before
@@ -126,3 +127,7 @@ check. Run 25 is ``make signoff THREADS=8 SIGNOFF_JOBS=12
 SIGNOFF_FLAGS=--record`` on a clean checkout of commit 7171505, which
 rebuilt trial w exactly (routed DEF md5 44b3721a) and ran the whole
 sign-off command ("Run 25: clean sign-off of release 2.0").
+Run 26 is trial x, built in a trial folder from synthesis with the
+content of commit 672eaa1: the floorplan takes release 1.1's core again,
+after run 25's figures showed that the merged netlist had grown the die
+("Run 26: release 1.1's outline restored, trial x").

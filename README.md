@@ -11,19 +11,32 @@ two register stages, and has an AHB-Lite port for configuration and debug
 reads. The block is flat, on ASAP7 with the seven-layer stack (M1 to M7),
 at 1.10 GHz.
 
-![Routed layout of release 1.2, run 15](runs/layout_routed.png)
+![Routed layout of release 2.0's candidate, run 25](runs/layout_2_0.png)
 
 ## Status
 
-**Release 1.2 (commit b620a24) is the signed-off release. Release 2.0 is
-not signed off yet: its layout is built and partly checked, but no clean
-`make signoff` has yet reached the sign-off command.** Release 2.0 is a
-full-layer re-spin from a new base layout. Its function is release 1.2's: a debug read of array 3
-returns the slot-count predictor's crack mask of a set and way ("Macro-op
-cache: interface specification", sections 8.2 and 8.6), now from the RTL,
-where release 1.2 made it as a functional ECO on release 1.1's routed
-database. The base layout keeps release 1.1's outline, pins, macro places,
-grid, scan chains and port budgets, and adds:
+**Release 1.2 (commit b620a24) stays the released block. Release 2.0 is
+not released yet.** Its candidate, commit 7171505, is signed off: `make
+signoff` on a clean checkout of it ended in `SIGNOFF PASS macro_op_cache:
+28 passed` (run 25), and its figure record is committed (38b283d). But its
+die is 187.866 x 243.000 um, where the re-spin was to keep release 1.1's
+outline of 187.272 x 242.190 um: the floorplan sized the core from the
+merged netlist at 56% utilization, and no check held the die itself. The
+head of main restores release 1.1's core and holds the floorplan check to
+the frozen outline ("Run 26: release 1.1's outline restored, trial x").
+That layout meets every goal that the flow and the sign-off's slack and
+power checks give, but no clean `make signoff` of it has run yet, so the
+head of main is not signed off; its release takes `make signoff
+SIGNOFF_FLAGS=--record` on a clean checkout, the record committed, and then
+the release run (see "Releases").
+
+Release 2.0 is a full-layer re-spin from a new base layout. Its function
+is release 1.2's: a debug read of array 3 returns the slot-count
+predictor's crack mask of a set and way ("Macro-op cache: interface
+specification", sections 8.2 and 8.6), now from the RTL, where release 1.2
+made it as a functional ECO on release 1.1's routed database. The base
+layout keeps release 1.1's outline, pins, macro places, grid, scan chains
+and port budgets, and adds:
 
 - 1,001 spare cells in 91 clusters for metal-only fixes, every point of the
   standard-cell area within 15 um of a cluster ("Macro-op cache: design
@@ -39,47 +52,38 @@ grid, scan chains and port budgets, and adds:
   whose port registers the tree clocked early ("Run 18: base layout of
   release 2.0 and its trials", "Run 21: clock-pin slew of release 2.0's
   layout, trials");
+- every data input's first cell at its pin where the rows allow, so that
+  the Liberty views match the block ("Run 24: input ports buffered at their
+  pins, trial w");
 - an ECO stage that takes delay cells off paths short of setup where the
   hold slack allows.
 
-Where release 2.0 stands, at the head of main (the layout of run 21,
-trial u, commit 49a5c58, and the clean run 22 of trial t, commit b8be379;
-the figures below come from these two commits):
+The figures below come from run 25, `make signoff THREADS=8 SIGNOFF_JOBS=12
+SIGNOFF_FLAGS=--record` on a clean clone of commit 7171505 with an empty
+build folder ("Run 25: clean sign-off of release 2.0"); trial x of run 26,
+at the head of main, is compared with it in its record:
 
-- Function: the merged RTL passes the bench (12 runs), coverage and
-  mutants through the sign-off configuration (`make ci` on 49a5c58: lock,
-  design, bench, mutants and coverage passed; lines 99.84%, branches
-  99.60%, mutants 29 of 30 and control 20 of 20), and the final netlist
-  is proved
-  equivalent to release 1.2's ECO netlist with `scan_en` held at 0 and the
-  spares left out (runs 22 and 23).
-- Own checks on run 22's clean build passed for layers, floorplan,
-  utilization, SLVT share, scan shift and the four-state reset runs, and
-  the timing abstract at the slow corner. The abstract check failed at the
-  fast corner: the fill bus's inputs read hold 4.9 ps better through the
-  Liberty view than the flat block explains, where the bar is 2 ps ("Run
-  22: third clean run of release 2.0's layout, stopped by its views"). A
-  view that reads hold better than the block hides hold misses at the top,
-  so the check stands, and `make signoff` stops there. Trial u fails it
-  the same way. The residual lies in the data port's own driver: the
-  SDC's driving cell takes 10.80 ps into the view's lumped 14.77 fF and
-  6.29 ps into the routed net, whose first cell, a repair buffer, sits
-  9.5 ps of wire from the pin; the check accounts for this effect on the
-  clock port only.
-- The sign-off command ran only its slack and power checks on trials of
-  run 21: on trial o, setup +10.9 ps, hold +5.3 ps and 129.5 mW; on trial t, setup +11.4 ps; on trial u, the layout at the head of main, setup +16.9 ps and hold +6.1 ps, both goals met (its power not yet measured).
-- Clock-pin slew at the typical corner, read by `make clock-slew`: gates
-  42.5 ps, registers 32.3 ps, spare flops 27.4 ps, SRAMs 22.0 ps against
-  60 ps (trial t; run 20 had found 98.4 ps on the earlier layout).
-
-- Pictures of the candidate's routed layout: `runs/layout_2_0_candidate.png`
-  and, with the spare cells in red, `runs/spares.png` (`make spares-picture`);
-  both are drawn by `flow/picture.tcl` from the routed DEF of the CI build
-  of 49a5c58.
-- CI (`.ci/run` on a clean clone of 49a5c58 with an empty HOME) fails:
-  its function part passes, and its layout part stops at the same abstract
-  check after 20 minutes, so the checks after it in `make ci-layout` did
-  not run there. The failing check stays in.
+- Sign-off: SIGNOFF PASS macro_op_cache: 28 passed. Setup +26.1 ps at SS, hold +5.1 ps at FF, in both
+  modes; power 128.62 mW; clock-pin slew 54.5 ps; static drop 1.63%; LVS and
+  DRC (95 of 475 windows) passed; mutants 29 of 30 and 20 of 20.
+- Own checks, each with its failing cases: layers, floorplan, utilization
+  (55.98%), SLVT share (1.8% without spares), scan shift, four-state reset
+  runs, the timing abstract at both corners (largest residual 1.0 ps),
+  the view SDCs, hold cells (2,033: 113 at scan inputs, 1,496 at data
+  inputs, 304 at SRAM inputs, 120 at other logic) and cell area (12,223.1
+  um2 without spares), spare coverage (worst distance 14.62 um).
+- The final netlist is proved equivalent to release 1.2's ECO netlist with
+  `scan_en` held at 0 and the spares left out ("Run 25: clean sign-off of
+  release 2.0", section 3).
+- Pictures of the routed layout: `runs/layout_2_0.png` and, with the spare
+  cells in red, `runs/spares.png` (`make spares-picture`); both are drawn by
+  `flow/picture.tcl` from run 25's routed DEF (md5 44b3721a), which trial w
+  of run 24 gave byte for byte.
+- CI (`.ci/run` on a clean clone of 7171505 with an empty HOME) passed
+  in 2,711 s, over the 30 minutes that it must stay under, while run 25's
+  sign-off and trial x of run 26 (8 threads) ran beside it on the same 15
+  cores; its time on an otherwise idle machine is measured on the head of
+  main (see the table).
 
 Releases 1.0, 1.1 and 1.2 stay signed off and rebuildable from their
 commits (see "Releases"). What stays open is listed under "Open items".
@@ -90,29 +94,29 @@ The targets are those of the specification and its locked limits
 (signoff/macro_op_cache.limits.toml), and release 2.0's goals, which the
 sign-off configuration (signoff/macro_op_cache.toml) holds where the
 sign-off command gives the figure and the project's own checks hold
-otherwise. Release 2.0 is not signed off, so the table gives release 1.2's
-signed-off figure and, where a run has measured it, release 2.0's at the
-head of main; the last column names the check and the run.
+otherwise. The table gives release 1.2's signed-off figure and release
+2.0's from run 25 (commit 7171505); the last column names the check.
 
-| Target | Specification | Release 1.2 (signed off, run 15) | Release 2.0 at the head of main | Source for 2.0 |
+| Target | Specification | Release 1.2 (run 15) | Release 2.0 (run 25) | Check |
 |---|---|---|---|---|
-| Core clock | 1.10 GHz (909 ps) with 5% OCV and 30/8 ps uncertainty; release 2.0's goals: setup at least +15 ps at SS and hold at least +5 ps, both modes | setup +19.0 ps, hold +9.9 ps | setup +16.9 ps (func, SS), hold +6.1 ps (FF), trial u | sign-off, slack alone (run 21) |
-| Fabric clock, scan shift, port budgets | 400 MHz; 100 MHz shift; the budgets of the specification | met | fabric and shift met in the slack check; port registers' skew not yet judged | sign-off, slack alone (run 21) |
-| Clock tree | clock-pin slew at most 60 ps at the typical corner (also a goal) | 30.7 ps | 42.5 ps, the sign-off's own figure not yet measured | `make clock-slew` (run 21, trial t) |
-| SLVT share | at most 35% of instances | 2.1% | 2.3% without spares | `scripts/check_vt_share.py` (run 22) |
-| Outline, layers, strap share | die at most 45,800 um2, aspect 1.29 to 1.31, 56% starting utilization; M1 to M7 only; M7 at most 25%, M6 15% | met | unchanged outline and grid, 55.98% at the floorplan, no shape on M8, M9, V7 or V8 | `scripts/check_utilization.py`, `flow/check_layers.py` (run 22) |
-| Static IR drop | 3% per rail | 1.63% | not yet measured | |
-| Instances | about 85,000 planned, corrected to about 72,000 | 71,989 placed cells | 71,458 cells without spares, fill and taps, 1,001 spares, 24 macros | `scripts/check_vt_share.py` (run 22) |
-| Throughput | 1.0 hit window per cycle, 1.0 micro-op per lane per cycle, hit latency at most 8 | 1.0, 1.0, 6 | same bench workload | bench |
-| Verification | coverage 90%, mutants 26/30 and 14/20 | patched copy: lines 99.8%, branches 99.6%, mutants 29/30, 20/20 | lines 99.84%, branches 99.60%, mutants 29/30, 20/20 | sign-off, coverage and mutants (`make ci` on 49a5c58) |
-| Router violations, LVS, DRC | none | none; DRC on 95 of 475 windows | router: none in every trial; LVS and DRC not yet run | flow |
-| Power | not above 129.9 mW; release 2.0's goal: not above 129.78 mW, spares included | 129.78 mW | 129.50 mW on trial o; trials t and u not yet measured | sign-off, power alone (run 21) |
-| Hold-repair cells | at most 1,000 ending at scan inputs and 2,600 in all, spares never counted | 950 and 3,567 | 93 and 1,684 (SI 93, D 1,069, SRAM 261, other logic 261), trial u | `scripts/hold_cells.py` (run 21) |
-| Cell area | at most 12,700 um2; release 2.0's target: without spares not above 12,306 um2 | 12,306 um2 | 12,196.7 um2 without spares, 12,288.2 um2 with the 91.5 um2 of spares, trial u | `scripts/hold_cells.py` (run 21) |
-| Spare cells | about 1% of the instances; every point of the standard-cell area within 15 um of a cluster | none | 1,001 cells (1.4%) in 91 clusters, 91.5 um2; worst distance 14.65 um on trial u | `scripts/check_spares.py` (run 21) |
-| Extraction | the flow's within 3% of the sign-off's in total, 5% on the median net, 3 ps in setup and hold | 211.96 against 190.76 pF | 190.76 against 190.76 pF, median ratio 1.000; setup +20.5 against +20.9 ps, hold +10.5 against +10.6 ps (release 1.1's layout) | run 17 |
-| Function against release 1.2 | equivalent to release 1.2's ECO netlist, scan held off, spares left out | | equivalent | `make equiv-release` (run 22's netlist, run 23's golden) |
-| CI time | under 30 minutes | 1,157 s | `make ci` fails at the abstract check after 1,213 s; the function part passes | `.ci/run` on a clean clone of 49a5c58 with an empty HOME |
+| Core clock | 1.10 GHz (909 ps) with 5% OCV and 30/8 ps uncertainty; release 2.0's goals: setup at least +15 ps at SS and hold at least +5 ps, both modes | setup +19.0 ps, hold +9.9 ps | setup +26.1 ps (func, SS), hold +5.1 ps (FF, both modes) | sign-off, slack and goals |
+| Fabric clock, scan shift, port budgets | 400 MHz; 100 MHz shift; the budgets of the specification | met | met; `clk` port registers at most 29.2 ps from the mean (bar 45.5 ps) | sign-off, slack and clocks |
+| Clock tree | clock-pin slew at most 60 ps at the typical corner (also a goal) | 30.7 ps | 54.5 ps | sign-off, clocks and goals; `make clock-slew` |
+| SLVT share | at most 35% of instances | 2.1% | 1.8% without spares | `scripts/check_vt_share.py` |
+| Outline, layers, strap share | die at most 45,800 um2, aspect 1.29 to 1.31, 56% starting utilization; M1 to M7 only; M7 at most 25%, M6 15%; release 2.0 keeps release 1.1's outline | met, 187.272 x 242.190 um | limits met (45,651 um2, aspect 1.3004, 55.98%, no shape on M8, M9, V7 or V8), but the die grew to 187.866 x 243.000 um; the head of main restores release 1.1's (run 26, 56.35%) | sign-off, goals and grid; `flow/check_floorplan.py`, `scripts/check_utilization.py`, `flow/check_layers.py` |
+| Static IR drop | 3% per rail | 1.63% | 1.63% | sign-off, ir |
+| Instances | about 85,000 planned, corrected to about 72,000 | 71,989 placed cells | 73,073 placed cells with the 1,001 spares (72,072 without), 24 macros | `scripts/check_vt_share.py` |
+| Throughput | 1.0 hit window per cycle, 1.0 micro-op per lane per cycle, hit latency at most 8 | 1.0, 1.0, 6 | 1.0, 1.0, 6 | sign-off, bench |
+| Verification | coverage 90%, mutants 26/30 and 14/20 | lines 99.8%, branches 99.6%, mutants 29/30, 20/20 (patched copy) | lines 99.84%, branches 99.60%, mutants 29/30, 20/20 | sign-off, coverage and mutants |
+| Router violations, LVS, DRC | none | none; DRC on 95 of 475 windows | none; DRC on 95 of 475 windows | flow; sign-off, lvs and drc |
+| Power | not above 129.9 mW; release 2.0's goal: not above 129.78 mW, spares included | 129.78 mW | 128.62 mW | sign-off, power and goals |
+| Hold-repair cells | at most 1,000 ending at scan inputs and 2,600 in all, spares never counted | 950 and 3,567 | 113 and 2,033 | `scripts/hold_cells.py` |
+| Cell area | at most 12,700 um2; release 2.0's target: without spares not above 12,306 um2 | 12,306 um2 | 12,223.1 um2 without spares, 12,314.6 um2 with the 91.5 um2 of spares | `scripts/hold_cells.py` |
+| Spare cells | about 1% of the instances; every point of the standard-cell area within 15 um of a cluster | none | 1,001 cells (1.4%) in 91 clusters, 91.5 um2; worst distance 14.62 um | `scripts/check_spares.py` |
+| Extraction | the flow's within 3% of the sign-off's in total, 5% on the median net, 3 ps in setup and hold | 211.96 against 190.76 pF | 195.95 against 195.95 pF, median ratio 1.000; the flow reads setup +22.5 ps against the sign-off's +26.1 ps, and hold +6.0 against +5.1 ps | run 17; `make compare-spef` (run 25) |
+| Timing views | each port group within 2 ps of the flat block after the known parts | met | largest residual 1.0 ps | `make check-abstract` |
+| Function against release 1.2 | equivalent to release 1.2's ECO netlist, scan held off, spares left out | | equivalent | `make equiv-release` |
+| CI time | under 30 minutes | 1,157 s | {CITIME} | `.ci/run` on a clean clone with an empty HOME |
 
 ## Releases
 
@@ -122,12 +126,12 @@ The machine of every run here has 15 cores and 47 GB of memory.
 
 | Release | Commit | Rebuild and sign-off | Note |
 |---|---|---|---|
-| 2.0 | not released | The head of main builds the release candidate with `make signoff THREADS=8 SIGNOFF_FLAGS=--record` (the checkout carries release 1.1's figure record); it stops at the abstract check at the fast corner (run 22). Once signed off: `signoff run signoff/macro_op_cache.toml --release` on the same build | this README, runs 18 to 22 |
+| 2.0 | not released | The head of main: `make signoff THREADS=8 SIGNOFF_JOBS=12 SIGNOFF_FLAGS=--record` on a clean checkout (its layout differs from the committed record's), commit the record, then `signoff run signoff/macro_op_cache.toml --release -j 12 --out build/signoff/release` on the same build. The candidate 7171505, with the grown die, was signed off by the first step in run 25 (`SIGNOFF PASS macro_op_cache: 28 passed`, record in 38b283d) and is not to be released | "Run 25: clean sign-off of release 2.0", "Run 26: release 1.1's outline restored, trial x" |
 | 1.2 | b620a24 | `make eco-signoff THREADS=8 SIGNOFF_FLAGS=--record`, which builds release 1.1's database, the ECO on it and the ECO's views and checks, and signs off the ECO alone (from f849bce on, which adds the ECO's record, without `SIGNOFF_FLAGS`); then `signoff run signoff/macro_op_cache_eco.toml --release`. That commit's `make signoff` runs the block's and the ECO's sign-off side by side, which peaked at 44 GB in run 15 and was once ended for want of memory on a machine of this kind; its block half is release 1.1 and is signed off from release 1.1's commit. Its ECO's finish stage, rebuilt with `make eco-finish THREADS=8`, gives run 14's database byte for byte (run 23) | "Macro-op cache: release 1.2" |
 | 1.1 | 598dcc8 | `make signoff THREADS=8 SIGNOFF_FLAGS=--record`, since its checkout carries release 1.0's figure record; from commit 9453afc on, which adds release 1.1's record, `make signoff THREADS=8` (run 13, on a clean checkout of 172639b: `SIGNOFF PASS macro_op_cache: 29 passed`) | "Macro-op cache: release 1.1" |
 | 1.0 | 2fb55d3 | `make signoff THREADS=8` | "Macro-op cache: release 1.0" |
 
-Releases 1.0 and 1.1 run a single sign-off configuration and fit the
+Releases 1.0, 1.1 and 2.0 run a single sign-off configuration and fit the
 machine. Each commit keeps its own Makefile, flow and record, so a checkout
 of a release commit builds that release as it was signed off; the layout
 repeats byte for byte at the thread count of the release run (8).
@@ -174,9 +178,13 @@ A whole `make signoff` took 113 minutes on this machine's 15 cores in run
 runs together peaked at 44 GB of the 47 GB; one repeat was ended by the
 kernel for want of memory. The Makefile therefore never runs them side by
 side, and `make signoff` prints its peak at the end. On release 2.0's
-layout no `make signoff` has yet reached the sign-off command, so that
-peak is not yet measured; the sign-off's slack check alone took 17 minutes
-at 6 jobs and its power check 22 minutes (run 21). `build/` may be a link to a folder elsewhere;
+layout `make signoff` took 174 minutes (run 25) and printed a peak of
+27.2 GB, of which 26.5 to 27.2 GB was its own (a second sign-off run was
+being stopped at the time; "Run 25: clean sign-off of release 2.0"). About
+30 minutes of it are the layout, the views and the own checks, and the
+sign-off command took 144 minutes, most of it in its port-by-port audit of
+the constraints, one thread for each mode, so more `SIGNOFF_JOBS` do not
+shorten it. `build/` may be a link to a folder elsewhere;
 a clean checkout builds into a new folder. A stage is redone when the
 content of its inputs changes.
 
@@ -228,6 +236,20 @@ cells, so a metal-only fix needs stages of its own.
 Release 2.0's open items and known weaknesses; the one row that the
 project keeps open is in [signoff/pending](signoff/pending).
 
+- Release 2.0 is not released. The head of main, with release 1.1's
+  outline restored (run 26, trial x), has had the flow, the project's
+  abstract and floorplan checks and the sign-off's slack and power checks
+  only; its clean `make signoff`, figure record and release run are to
+  come. A clean `make signoff` took 174 minutes in run 25, and the release
+  run repeats the sign-off command's 144 minutes.
+- On trial x the cell area without spares is 12,279.7 um2, 26 um2 under
+  the target of 12,306 um2, and the slowest clock gate pin reads 59.8 ps
+  at the typical corner by the flow's parasitics, 0.2 ps under the 60 ps
+  limit (run 26).
+- Until run 26, no check held the die to the frozen outline: the
+  floorplan check held its aspect and utilization, and the sign-off's goal
+  its area, so the larger die of every release 2.0 layout from run 18 to
+  run 25 passed. The floorplan check now fails on any other die.
 - The four-state reset runs (`make xcheck`) fail on a copy of the RTL
   without the reset of `error_second_q` (`make xcheck-fail`), but they
   still pass when any one of 34 of the 75 assignments in reset branches is
@@ -249,43 +271,30 @@ project keeps open is in [signoff/pending](signoff/pending).
   for them, so the 24 macros are empty cells in the GDS and every path,
   power and IR figure through them is an estimate, as the sign-off command
   notes.
-- The static drop of 1.63% (release 1.2; not yet measured on release
-  2.0's layout) assumes each M7 strap held at the supply along
+- The static drop of 1.63% assumes each M7 strap held at the supply along
   its length. The stack has no layer above M7, so the core must feed the
   straps from its bumps or along its own M7 grid; fed from their ends only,
   a hand estimate gives about 240 mV ("Macro-op cache: integration notes",
   section 6.1).
-- DRC ran on 95 of the die's 475 windows in release 1.2, and 68,395
-  markers in 12 rules that stock blocks also break were not judged (run
-  15); DRC and LVS have not yet run on release 2.0's layout.
+- On run 25's layout the flow's finish read setup 3.6 ps below the
+  sign-off's (+22.5 against +26.1 ps) with the same parasitics, over the
+  3 ps of the re-spin's extraction target, and hold 0.9 ps above it; on
+  trial x the two setup figures were equal (+21.1 ps) and hold differed by
+  0.3 ps. The two timers' worst paths on run 25 were not compared.
+- DRC ran on 95 of the die's 475 windows (run 25), and 70,320
+  markers in 13 rules that stock blocks also break were not judged.
 - The hand-off Liberty views are written for the slow and fast corners
   only.
-- Setup against the +15 ps goal: the sign-off read +10.9 ps on trial o and
-  +11.4 ps on trial t of run 21, and +16.9 ps on trial u, whose ECO stage aims at +20 ps in the flow, since the sign-off counted the port budgets from a reference register 8 ps later than the flow's. The worst setup paths are port
-  paths into registers behind clock gates whose branches the tree builder
-  made shallower than the rest, so that they are clocked up to about 60
-  ps before the registers' mean, against which the port budgets count. The
-  tree stage buffers such a gate's clock only where the placement estimate
-  shows it early, and the routed arrivals of these small branches come
-  earlier than the estimate. The sign-off has not yet judged the port
-  registers' skew (its bar is 45 ps) on release 2.0's layout.
-- The abstract check fails at the fast corner on release 2.0's layout
-  (4.9 ps unexplained on the fill bus's inputs in hold, run 22; with the
-  port nets kept as placed, 6.7 ps in setup at a clock gate's enable
-  instead), so the
-  Liberty views of release 2.0 are not yet fit to hand off. The cause is
-  the fill bus inputs' first cells standing away from their pins, which
-  the view's lumped pin capacitance does not model; the fix is either to
-  keep the input ports' first cells at their pins or to count the data
-  ports' own drivers in the check, and neither is made yet.
-- On trial o of run 21, OpenSTA run by hand on the flow's netlist and
-  parasitics read the worst setup endpoint at +15.2 ps, the flow's own
-  timer at +11.8 ps and the sign-off at +10.9 ps. The sign-off counted the
-  port's budget from a reference register arriving 449.5 ps after the
-  clock edge, the hand-run session from one at 445.2 ps, and the flow's
-  timer took a different worst path to the same endpoint. Only the
-  sign-off's figure counts; the flow's timer stays within about 1 ps of
-  it here, and the rest was not traced further.
+- Hold at the fast corner was +5.1 ps against the goal of +5 ps on run
+  25, at `wd_in[57]` of way 7's data array, and +5.9 ps on trial x (run
+  26). Each placement change reshapes the clock tree and moves the hold
+  cells by a few hundred (1,684 on run 21's trial u, 2,033 on run 25,
+  2,325 on trial x); which SRAM and gate arrivals cost them was not traced.
+- The inputs of the fill bus `fill_mop` reach the block along the west
+  edge in front of the data arrays, so their port buffers stand in the
+  first free rows, 37 to 52 um from the pins; their timing-view residuals
+  stayed within 1 ps at both corners (run 25), but they are the inputs on
+  which a lumped pin capacitance is least exact.
 - No metal-only ECO has been made on the spares yet. The ECO stages of
   `flow/eco` import new cells, so a metal-only fix needs stages of its own;
   the way to connect a spare, and what such a fix must keep, is in
@@ -293,9 +302,12 @@ project keeps open is in [signoff/pending](signoff/pending).
   uses joins no scan chain until the fix stitches it in.
 - The ECO stages of `flow/eco` extract in OpenRCX since release 2.0, but no
   functional ECO was built after that change.
-- The tree's own buffers behind clock gates read up to 85 ps of slew at
-  their inputs at the typical corner (`make clock-slew`, run 21), each
-  driven by a gate's `ICGx1`; the registers behind them read 32 ps at most.
+- Some clock gates and SRAM clock buffers hang on the spare flops' small
+  tree, where the tree stage found the nearest net under the slew limit;
+  the clocks check judges them with the rest.
+- The tree's own buffers behind clock gates read up to 83.8 ps of slew at
+  their inputs at the typical corner (`make clock-slew`, run 24), each
+  driven by a gate's `ICGx1`; the clock pins behind them stay under 60 ps.
 - The reordered scan links are twice as long as placement-ordered ones,
   which adds about 0.24 mW to the registers (release 1.1, run 10).
 
@@ -333,7 +345,7 @@ and hold repair took the design to 86,012 placed cells, of which 17,453
 were hold-repair cells, 14,438 of them on links between scan flops ("Run
 9: hold-repair cells of release 1.0"). With the chains reordered along the
 clock tree (release 1.1) and the hold margins set from the matched
-extraction (release 2.0's layout at the head of main), hold repair adds
-1,684 cells, and the block has about 71,500 cells without spares,
-fill and taps, under the estimate. The design is neither
+extraction (release 2.0, run 25), hold repair adds 2,033 cells, and
+the block has about 72,000 cells without spares, fill and taps, under the
+estimate. The design is neither
 padded nor cut to meet it.
