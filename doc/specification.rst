@@ -741,7 +741,11 @@ The cell area estimate counts about 17,000 scan flops at 0.36 um2
 (``SDFHx1_ASAP7_75t_R``), 6,200 um2, and about 68,000 other cells at an
 average of 0.115 um2, 7,800 um2. After the first synthesis the width is
 sqrt((cell area + 13,645) / (0.56 x 1.3)), and the outline is frozen at RTL
-freeze.
+freeze: a die of 187.272 x 242.190 um. Later RTL changes keep it. With the
+merged crack mask read of release 2.0 the cells take 10,878 um2 with scan,
+so the frozen core holds them at 56.35% utilization; the floorplan takes
+the core's size from the flow's settings, and the floorplan check fails on
+any other die.
 
 10.2 Regions
 ------------
