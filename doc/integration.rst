@@ -890,8 +890,10 @@ are as follows.
        of ``flow/eco`` import new cells (section 12)
      - Not exercised
    * - Test time
-     - ``make ci`` passed on a clean clone of commit 7171505 with an empty
-       HOME in 2,711 s, with other runs beside it; {CI_IDLE}
+     - ``make ci`` passes, but took 2,416 s on a clean clone of commit
+       0569aee with an empty HOME and nothing else running, over the 30
+       minutes that it must stay under (release 1.2: 1,157 s); the early
+       sign-off on the placed DEF took 11 minutes of it
      - CI run on this machine
 
 11 Crack mask read of array 3

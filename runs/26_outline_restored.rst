@@ -45,7 +45,12 @@ include a floorplan DEF whose die was grown to run 25's
 Trial x was built from synthesis to finish at 8 threads in a trial build
 folder, with the flow's files of commit 672eaa1 (routed DEF md5 cd0ddf9e;
 no global-route overflow, no router violation), with the views, the
-abstract check and the floorplan check. The sign-off command ran its slack and power checks
+abstract check and the floorplan check. CI on a clean clone of commit
+0569aee rebuilt the same routed DEF (md5 cd0ddf9e) and passed every step
+that it runs, in 2,416 s with nothing else running on the machine, over
+the 30 minutes that CI must stay under; its early sign-off on the placed
+DEF took 11 minutes of it. The picture ``runs/layout_2_0_outline.png`` is
+drawn from this DEF. The sign-off command ran its slack and power checks
 on the same build (``signoff run signoff/macro_op_cache.toml --only
 slack,power -j 8``); its other checks did not run.
 
@@ -97,5 +102,5 @@ on the cell area (26 um2) and on a clock gate's pin slew (0.2 ps under the
   sign-off's clocks, IR, DRC, LVS and the other checks, the goals check, the
   figure record and the release run are still to come on it. A clean
   ``make signoff`` took 174 minutes in run 25.
-- The picture and the views' manifest of this layout were not committed;
-  run 25's are those of the candidate with the larger die.
+- The views' manifest of this layout was not committed; run 25's is that
+  of the candidate with the larger die.

@@ -79,11 +79,15 @@ at the head of main, is compared with it in its record:
   cells in red, `runs/spares.png` (`make spares-picture`); both are drawn by
   `flow/picture.tcl` from run 25's routed DEF (md5 44b3721a), which trial w
   of run 24 gave byte for byte.
-- CI (`.ci/run` on a clean clone of 7171505 with an empty HOME) passed
-  in 2,711 s, over the 30 minutes that it must stay under, while run 25's
-  sign-off and trial x of run 26 (8 threads) ran beside it on the same 15
-  cores; its time on an otherwise idle machine is measured on the head of
-  main (see the table).
+- CI (`.ci/run` on a clean clone with an empty HOME) passes but takes
+  longer than the 30 minutes that it must stay under: 2,416 s on commit
+  0569aee (the head's layout, trial x) with nothing else running, and
+  2,711 s on 7171505 with run 25's sign-off and a trial beside it. Of the
+  2,416 s, the layout took 17 minutes beside the bench, mutants and
+  coverage, the views 6, and the early sign-off on the placed DEF 11 (see
+  "Open items").
+- The routed layout of trial x, at the head of main, is drawn in
+  `runs/layout_2_0_outline.png` by the same script.
 
 Releases 1.0, 1.1 and 1.2 stay signed off and rebuildable from their
 commits (see "Releases"). What stays open is listed under "Open items".
@@ -114,9 +118,10 @@ otherwise. The table gives release 1.2's signed-off figure and release
 | Cell area | at most 12,700 um2; release 2.0's target: without spares not above 12,306 um2 | 12,306 um2 | 12,223.1 um2 without spares, 12,314.6 um2 with the 91.5 um2 of spares | `scripts/hold_cells.py` |
 | Spare cells | about 1% of the instances; every point of the standard-cell area within 15 um of a cluster | none | 1,001 cells (1.4%) in 91 clusters, 91.5 um2; worst distance 14.62 um | `scripts/check_spares.py` |
 | Extraction | the flow's within 3% of the sign-off's in total, 5% on the median net, 3 ps in setup and hold | 211.96 against 190.76 pF | 195.95 against 195.95 pF, median ratio 1.000; the flow reads setup +22.5 ps against the sign-off's +26.1 ps, and hold +6.0 against +5.1 ps | run 17; `make compare-spef` (run 25) |
-| Timing views | each port group within 2 ps of the flat block after the known parts | met | largest residual 1.0 ps | `make check-abstract` |
+| Timing views | each port group within 2 ps of the flat block after the known parts | met | largest residual 1.0 ps | `make check-floorplan` | The floorplan and tree stages' DEFs against the floorplan targets: the frozen die (187.272 x 242.190 um), core aspect, utilization, macro places and halos, pins by edge and layer, no removed layer, and the scan chains; `make check-floorplan-fail` feeds it bad settings and a floorplan grown to run 25's die, which it must reject |
+| `make check-abstract` |
 | Function against release 1.2 | equivalent to release 1.2's ECO netlist, scan held off, spares left out | | equivalent | `make equiv-release` |
-| CI time | under 30 minutes | 1,157 s | {CITIME} | `.ci/run` on a clean clone with an empty HOME |
+| CI time | under 30 minutes | 1,157 s | missed: 2,416 s on 0569aee, idle machine | `.ci/run` on a clean clone with an empty HOME |
 
 ## Releases
 
@@ -246,6 +251,16 @@ project keeps open is in [signoff/pending](signoff/pending).
   the target of 12,306 um2, and the slowest clock gate pin reads 59.8 ps
   at the typical corner by the flow's parasitics, 0.2 ps under the 60 ps
   limit (run 26).
+- CI takes 2,416 s on the head's layout, over the 30 minutes that it must
+  stay under (release 1.2: 1,157 s). It runs the same steps as before. Its
+  early sign-off on the placed DEF took 11 minutes, most of it in the
+  sign-off command's constraint audit, which also took most of run 25's
+  144 minutes of sign-off (its second, port-by-port census took 14 to 22
+  single-bit ports a minute); the layout and the views took 23 minutes beside
+  the bench. Why the audit is slower on release 2.0's layouts than on
+  release 1.2's was not found. The steps after the views run one at a
+  time, and running them side by side needs the technology step to stop
+  rebuilding its folder at every call of make first.
 - Until run 26, no check held the die to the frozen outline: the
   floorplan check held its aspect and utilization, and the sign-off's goal
   its area, so the larger die of every release 2.0 layout from run 18 to
