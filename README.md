@@ -258,9 +258,14 @@ project keeps open is in [signoff/pending](signoff/pending).
   144 minutes of sign-off (its second, port-by-port census took 14 to 22
   single-bit ports a minute); the layout and the views took 23 minutes beside
   the bench. Why the audit is slower on release 2.0's layouts than on
-  release 1.2's was not found. The steps after the views run one at a
+  release 1.1's was not found. One difference in the design is the crack
+  mask read, which adds a wide multiplexer of mask registers ahead of the
+  clock crossing that the clock-to-clock delay bounds cover; whether that
+  slows the audit was not tested. The steps after the views run one at a
   time, and running them side by side needs the technology step to stop
-  rebuilding its folder at every call of make first.
+  rebuilding its folder at every call of make first; moving the early
+  sign-off beside the layout would save about 10 minutes and was not
+  tried.
 - Until run 26, no check held the die to the frozen outline: the
   floorplan check held its aspect and utilization, and the sign-off's goal
   its area, so the larger die of every release 2.0 layout from run 18 to
