@@ -40,8 +40,9 @@ run's eighth minute, within a minute of the moment when a second sign-off
 run of the same layout (trial w, ``--only slack,clocks,power``, about 8 GB)
 was stopped; the highest sample after that was 27,112 MB. The run's own
 peak therefore lies between 26.5 and 27.2 GB. Later, an equivalence run,
-two OpenSTA reports, the layout pictures, a CI run and the trial of run 26
-ran beside it, all below those samples.
+two timing reports of the port registers' clock arrivals, the layout
+pictures, a CI run and the trial of run 26 ran beside it; no sample while
+they ran came above 27,825 MB.
 
 Of the project's own checks:
 
@@ -133,7 +134,7 @@ Of the die: the floorplan sizes the core from the synthesized cells at
 55,638) made the die 187.866 x 243.000 um, where release 1.1's is 187.272
 x 242.190 um. The re-spin was to keep release 1.1's outline; this was
 found only in this run's figures ("Run 26: release 1.1's outline
-restored").
+restored, trial x").
 
 The views' manifest (``build/views/manifest.txt``):
 
