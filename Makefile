@@ -59,7 +59,7 @@ endef
         check-view-sdc check-view-sdc-steps check-view-sdc-fail check-view-sdc-fail-steps \
         check-floorplan check-floorplan-fail early-placed \
         scan-sim scan-sim-fail check-vt check-vt-fail check-utilization \
-        check-utilization-fail xcheck xcheck-fail check-hold-cells check-hold-cells-fail hold-paths sram-margins \
+        check-utilization-fail xcheck xcheck-fail bench-lanes bench-lanes-fail check-hold-cells check-hold-cells-fail hold-paths sram-margins \
         check-spares check-spares-fail spares-picture slack-stages compare-spef clock-slew \
         test ci ci-function ci-layout ci-gate ci-gate-fail equiv-final signoff ci-flow clean
 
@@ -535,10 +535,25 @@ xcheck:
 xcheck-fail:
 	SIM="$(SIM)" SIM_THREAD_FLAGS="$(SIM_THREAD_FLAGS)" tests/xcheck/lose_reset.sh
 
+# The sign-off's bench builds the design at LANES = 8. These runs build it
+# at every value below, for the eight-cycle hit latency with a second crack
+# pass.
+BENCH_LANES       ?= 4 5 6 7
+BENCH_LANES_TESTS ?= crack_passes mispredict
+
+bench-lanes:
+	SIM="$(SIM)" SIM_THREAD_FLAGS="$(SIM_THREAD_FLAGS)" tests/lanes/run_lanes.sh rtl $(BUILD_DIR)/lanes \
+	  "$(BENCH_LANES)" "$(BENCH_LANES_TESTS)"
+
+# The lane runs must fail on a copy of the RTL in which a window replays
+# after its second crack pass (tests/cases/second_pass_replay.patch).
+bench-lanes-fail:
+	SIM="$(SIM)" SIM_THREAD_FLAGS="$(SIM_THREAD_FLAGS)" tests/lanes/second_pass_replay.sh
+
 OWN_CHECKS = check-layers check-floorplan check-utilization check-vt scan-sim xcheck check-abstract \
-             check-view-sdc check-hold-cells check-spares check-layers-fail check-floorplan-fail \
+             check-view-sdc check-hold-cells check-spares bench-lanes check-layers-fail check-floorplan-fail \
              check-utilization-fail check-vt-fail scan-sim-fail xcheck-fail check-supply-pins-fail \
-             check-abstract-fail check-view-sdc-fail check-hold-cells-fail check-spares-fail
+             check-abstract-fail check-view-sdc-fail check-hold-cells-fail check-spares-fail bench-lanes-fail
 
 # ----------------------------------------------------------------------------
 # Functional ECO on a released routed database
@@ -714,6 +729,7 @@ test:
 
 ci-function:
 	signoff run $(SIGNOFF_TOML) -j $(SIGNOFF_JOBS) --only lock,design,bench,mutants,coverage --out $(SIGNOFF_DIR)/ci-function
+	$(MAKE) bench-lanes bench-lanes-fail
 
 # Routed database: placement, supplies, unrouted nets and slack against
 # signoff/pending

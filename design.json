@@ -75,7 +75,7 @@
       "+test=core_reset",
       "+test=fabric_reset",
       "+test=flush +then=passthrough",
-      "+test=mispredict",
+      "+test=mispredict +then=crack_passes",
       "+test=fill_evict",
       "+test=debug",
       "+test=hold_alias +then=miss_order"

@@ -64,8 +64,10 @@ module crack_stage #(
   assign load_mismatch = |(actual_mask ^ pred_mask);
   assign load_total    = {1'b0, s5_count} + {1'b0, crack_count};
 
+  // A window on its second pass enters with the actual mask's selects, as
+  // its crack bits all stand in stage 5 since the first pass.
   dispatch_select u_predicted (
-    .mask    (pred_mask),
+    .mask    (pass ? actual_mask : pred_mask),
     .present (present),
     .beat    (1'b0),
     .select  (load_select)

@@ -51,8 +51,8 @@ module dispatch_control #(
   //   replay        first eight micro-ops with the actual selects
   //   second beat   micro-ops 8 to 15 with the actual selects
   // dispatch_hold is high in every cycle but the window's last. train_valid
-  // marks the first cycle of a mismatched window, which is followed by a
-  // replay.
+  // marks the first cycle of a mismatched window. That is followed by a
+  // replay, except after a second crack pass, which loads the actual selects.
 
   logic        dispatch_hold;
   logic        hold_core;
@@ -72,6 +72,7 @@ module dispatch_control #(
   logic [7:0]  next_bank_enable;
   logic [47:0] next_bank_row;
   logic [63:0] next_bank_port;
+  logic        second_pass_load;
 
   function automatic logic [3:0] first_beat(input logic [4:0] total);
     first_beat = (total > 5'd8) ? 4'd8 : total[3:0];
@@ -94,6 +95,7 @@ module dispatch_control #(
 
   if (LANES < 8) begin : g_passes
     logic pass_q;
+    logic second_pass_q;
 
     always_ff @(posedge clk) begin
       if (rst) begin
@@ -105,9 +107,19 @@ module dispatch_control #(
       end
     end
 
-    assign pass = pass_q;
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        second_pass_q <= 1'b0;
+      end else begin
+        second_pass_q <= load & pass_q;
+      end
+    end
+
+    assign pass             = pass_q;
+    assign second_pass_load = second_pass_q;
   end else begin : g_single_pass
-    assign pass = 1'b0;
+    assign pass             = 1'b0;
+    assign second_pass_load = 1'b0;
   end
 
   // ----------------------------------------------------------------------------
@@ -123,7 +135,7 @@ module dispatch_control #(
 
     if (dispatch_hold) begin
       next_valid = 1'b1;
-      if (train_valid) begin
+      if (train_valid & ~second_pass_load) begin
         next_more  = cr_total > 5'd8;
         next_count = first_beat(cr_total);
       end else begin
@@ -133,8 +145,8 @@ module dispatch_control #(
       next_valid  = 1'b1;
       next_thread = s5_thread;
       next_train  = load_mismatch;
-      next_more   = load_mismatch | (load_total > 5'd8);
-      next_count  = load_mismatch ? 4'd0 : first_beat(load_total);
+      next_more   = (load_mismatch & ~pass) | (load_total > 5'd8);
+      next_count  = (load_mismatch & ~pass) ? 4'd0 : first_beat(load_total);
     end
   end
 
@@ -152,7 +164,7 @@ module dispatch_control #(
   dispatch_select u_actual (
     .mask    (cr_actual_mask),
     .present (cr_present),
-    .beat    (~train_valid),
+    .beat    (~train_valid | second_pass_load),
     .select  (beat_select)
   );
 
