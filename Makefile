@@ -758,12 +758,24 @@ CI_FUNCTION_JOBS ?= 7
 ci:
 	$(MAKE) -j 2 ci-function ci-layout SIGNOFF_JOBS=$(CI_FUNCTION_JOBS)
 
+# The early sign-off reads only the placed DEF, the netlist, the technology
+# LEF and the committed sources, none of which the later stages change, so
+# it runs beside them from the end of placement.
 ci-layout:
-	$(MAKE) -j 1 check-layers-fail check-layers views check-supply-pins-fail check-abstract \
-	  check-abstract-fail check-view-sdc check-view-sdc-fail ci-gate ci-gate-fail early-placed \
+	$(MAKE) -j 1 check-layers-fail check-layers place
+	mkdir -p $(SIGNOFF_DIR)
+	@status=0; \
+	signoff run $(SIGNOFF_TOML) -j $(SIGNOFF_JOBS) --early $(LAYOUT_DIR)/2_place.def --out $(SIGNOFF_DIR)/early-placed \
+	  > $(SIGNOFF_DIR)/early-placed.log 2>&1 & early=$$!; \
+	$(MAKE) -j 1 views check-supply-pins-fail check-abstract \
+	  check-abstract-fail check-view-sdc check-view-sdc-fail ci-gate ci-gate-fail \
 	  check-floorplan check-floorplan-fail check-hold-cells check-hold-cells-fail check-spares check-spares-fail \
 	  check-vt check-vt-fail \
-	  equiv-final
+	  equiv-final || status=1; \
+	wait $$early || status=1; \
+	echo "early sign-off on the placed DEF:"; \
+	cat $(SIGNOFF_DIR)/early-placed.log; \
+	exit $$status
 
 # Each configuration is signed off in turn, the block first and then an ECO
 # if a patch set is given, since two runs side by side came within a few GB
