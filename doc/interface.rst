@@ -226,7 +226,8 @@ the invalidate walk, until the first copy of the configuration has reached
 the core after a core reset, and while admission is stopped for a
 maintenance access or by the hold. The hold lowers it one cycle after it is
 raised, so one more window can be accepted. That window waits in the skid
-register and is not lost.
+register and is not lost. While ``fetch_ready`` is low, ``fetch_valid`` and
+the window may change freely.
 
 4.2 Hit, miss and cancelled windows
 -----------------------------------
@@ -278,6 +279,13 @@ ready and the queue empty, the hit latency is
 * 7 for a window of more than eight micro-ops, or one that was mispredicted,
 * 8 for a mispredicted window of more than eight micro-ops.
 
+The design parameter ``LANES`` sets the number of crack lanes (8 in this
+block, 4 to 8 accepted). With ``LANES`` below 8, a window of more than
+``LANES`` macro-ops takes a second crack pass, which uses the actual crack
+mask. Its hit latency is 7 with up to eight micro-ops and 8 with more,
+whether its mask was predicted or not. A window of up to ``LANES`` macro-ops
+has the latencies above.
+
 Each cycle of hold raised by a window ahead adds one cycle. On the ports the
 latency is the first cycle in which the window's last micro-op is presented,
 less the acceptance cycle, less one.
@@ -288,13 +296,19 @@ less the acceptance cycle, less one.
 With rename always ready and no miss, mispredict or maintenance access, the
 block accepts one window per cycle and delivers up to eight micro-ops per
 cycle, one per lane. A window of more than eight micro-ops costs one extra
-cycle, and a mispredicted window one or two.
+cycle, and a mispredicted window one or two. With ``LANES`` below 8, a window
+of more than ``LANES`` macro-ops takes one more cycle for its second crack
+pass, and a mispredict of such a window costs no cycle more.
 
 5 Fill
 ======
 
 5.1 Assembly
 ------------
+
+A beat is accepted in a cycle in which ``fill_valid`` and ``fill_ready`` are
+high. While ``fill_ready`` is low, ``fill_valid`` and the beat may change
+freely.
 
 A window is assembled from one or more beats. Its address, thread and
 upper bit are those of its first beat. Its macro-ops are those of all its
@@ -332,7 +346,7 @@ they were before the fill, so a line that the first victim's eviction will
 invalidate still counts as valid. The head line goes into the first victim.
 
 Each valid line that a victim held is evicted with its window: the other
-line of that window is written with state 0 (invalid). Then the new window's
+line of that window is written as an all-zero word (state 0, invalid). Then the new window's
 lines are written and touched, head first. Its predictor mask is cleared.
 
 A hit touches the head way and then, for a two-line window, the second way.
@@ -363,8 +377,8 @@ With ``flush_invalidate`` high, the flush also
 * discards the window being assembled or waiting in the fill packer, of
   either thread, and every later beat up to and including the one that ends
   that window,
-* invalidates every line of the cache by writing state 0 in every way of all
-  64 sets (the invalidate walk, 64 cycles),
+* invalidates every line of the cache by writing an all-zero word (state 0)
+  in every way of all 64 sets (the invalidate walk, 64 cycles),
 * holds ``fetch_ready`` and ``fill_ready`` low from cycle ``n + 1`` until the
   walk has ended.
 
@@ -523,14 +537,16 @@ two or three cycles after it rises. Core reset clears every control register
 of the core: pipeline valid bits, queue pointers and valid bits, outstanding
 misses, the fill packer, replacement state and the predictor. Payload
 registers qualified by a valid bit are not reset. When the core leaves reset
-it walks all 64 sets and writes state 0 into every metadata macro (64 cycles).
+it walks all 64 sets and writes an all-zero word (state 0) into every
+metadata macro (64 cycles).
 
 ``fetch_ready``, ``fill_ready`` and ``rename_valid`` are low from the core
 reset until the walk has ended and the first copy of the configuration has
 arrived. Accesses in the first cycle after that are served normally. The
 pass-through drops beats while the core is in reset; ``l2fill_out_valid`` is
 low until two cycles after the first beat entered after reset. The flush
-ports are ignored in reset.
+ports are ignored while the core is in reset; a ``flush_invalidate`` during
+the reset walk restarts it.
 
 Scan shift loads every flop from the chains, the command handshake and a
 pending debug read included. After a shift both resets must be applied

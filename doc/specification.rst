@@ -67,9 +67,12 @@ data flow.
 
 SRAM macros, clock gates and synchronizers are used only through the
 wrappers ``sram_tag``, ``sram_meta``, ``sram_data``, ``clock_gate`` and
-``sync_2ff``. The kit ships only empty stubs for the three SRAM sizes, so
-each wrapper has a behavioural model written for the project. The model
-reads in one cycle and keeps its output while its chip enable is low.
+``sync_2ff``. The kit ships empty stubs for the 64x28 and 64x256 sizes.
+Its 64x21 model drives its output unknown at every clock edge with
+``ce_in`` low and ORs a write into the stored word. Each wrapper therefore
+has a behavioural model written for the project. The model reads in one
+cycle, writes the whole word and keeps its output while its chip enable is
+low, which the hit path needs (2.2).
 
 1.2 Sizing parameter
 --------------------
@@ -78,9 +81,11 @@ reads in one cycle and keeps its output while its chip enable is low.
 from 4 to 8. The rename side stays eight micro-ops wide for every value.
 With fewer than eight lanes a window of ``count`` macro-ops takes
 ceil(``count`` / ``LANES``) crack passes, and the stage-5 register is held
-meanwhile. The block is built with 8 lanes, the largest accepted value.
-The instance count was planned at about 85,000. The built block has 55,343
-synthesized cells and 71,795 placed cells with 24 macros (section 14.4),
+meanwhile. The last pass makes the crossbar selects from the actual mask
+(2.1). The block is built with 8 lanes, the largest accepted value.
+The instance count was planned at about 85,000. The built block has 57,667
+synthesized cells and 73,255 placed cells with 24 macros, 1,001 spare
+cells among them (section 14.4),
 so the plan is corrected to about 72,000 instances.
 
 2 Pipeline
@@ -142,6 +147,12 @@ is loaded at the end of its cycle.
        mismatched window is written from the held crack register with the
        actual selects, in one beat or two
      - Queue entries, write pointer
+
+With ``LANES`` below 8, a window of more than ``LANES`` macro-ops is cracked
+in two passes, in cycles 5 and 6. Its crack bits all stand in the stage-5
+register, so the second pass makes the crossbar selects from the actual
+mask. A mismatch then trains the predictor, but no replay follows. The
+window's dispatch cycles are 7 and, for more than eight micro-ops, 8.
 
 Only correctly steered micro-ops are ever written. A queue entry written at
 the end of cycle ``W`` is read into the rename registers at the end of cycle
@@ -211,8 +222,8 @@ state.
 
 A fill beat of ``T`` with ``fill_last`` accepted, or a flush of ``T``
 sampled, clears the flag at the end of its cycle unless a miss of ``T`` sets
-it in the same cycle. Every window of ``T`` not yet compared gets a cancel
-mark in that cycle: one accepted in that cycle, one in the skid register and
+it in the same cycle. If the flag was set, every window of ``T`` not yet
+compared gets a cancel mark in that cycle: one accepted in that cycle, one in the skid register and
 one held in the compare stage. A marked window sets the flag again at its
 compare. A flush removes every window of ``T`` up to its cycle, so it leaves
 no response, no mark and no new set, and the flag is clear from the next
@@ -453,7 +464,8 @@ From the predicted mask, stage 5 computes for each write port ``j`` the slot
 holding micro-op ``j`` of the window (first beat) and micro-op ``8 + j``
 (second beat), a 16:1 select per port. The selects are registered with the
 slots. With ``LANES`` below 8 the slots of each pass are collected in the
-crack register before dispatch.
+crack register before dispatch, and the selects of a second pass are made
+from the actual mask.
 
 5.2 Mispredict and replay
 -------------------------
@@ -466,6 +478,10 @@ hold keeps the stage-5 register from being consumed. The replay writes the
 window in cycle 7, and in cycle 8 when it has more than eight micro-ops.
 ``train_valid`` pulses in cycle 6 with the actual mask, the set and the head
 way.
+
+A window on a second crack pass (``LANES`` below 8) enters the crack
+register with the actual selects. A mismatch then only trains the
+predictor: the first beat is written at once and no replay follows.
 
 5.3 The loop
 ------------
@@ -561,8 +577,8 @@ phases are as follows.
 =====  ==========  ==========================================================
 Step   Side        Action
 =====  ==========  ==========================================================
-1      Fabric      Loads the command register, then raises the request one
-                   ``hclk`` cycle later
+1      Fabric      Loads the command register and raises the request on the
+                   same ``hclk`` edge
 2      Core        Sees the request, takes the command and performs it. A
                    debug read waits for a maintenance access
 3      Core        Loads the return register and raises the acknowledge
@@ -633,8 +649,10 @@ Time                Event
 ==================  ==========================================================
 
 In total ``fetch_ready`` rises about 80 ``clk`` cycles after ``rst_n``. Until
-then ``fetch_ready``, ``fill_ready`` and ``rename_valid`` are low, the flush
-ports are ignored and the pass-through drops its beats. AHB writes are
+then ``fetch_ready``, ``fill_ready`` and ``rename_valid`` are low. The flush
+ports are ignored while the core is in reset; a ``flush_invalidate`` during
+the reset walk restarts it. The pass-through drops its beats while the core
+is in reset. AHB writes are
 accepted meanwhile and debug reads are refused (interface 8.3). The fabric
 registers keep their values.
 
@@ -1098,8 +1116,12 @@ whose end a window's last micro-op is written. From the table of section
 * more than eight, or mispredicted: cycle 7,
 * mispredicted and more than eight: cycle 8.
 
-Each hold cycle raised by a window ahead adds one cycle. The bound of eight
-cycles set by the front end's redirect budget is met with no window ahead.
+With ``LANES`` below 8, a window of more than ``LANES`` macro-ops is written
+in cycle 7 with up to eight micro-ops and in cycle 8 with more, predicted or
+not, since its second crack pass takes one cycle and makes the selects from
+the actual mask. Each hold cycle raised by a window ahead adds one cycle.
+The bound of eight cycles set by the front end's redirect budget is met
+with no window ahead, for every ``LANES`` from 4 to 8.
 A micro-op written at the end of cycle ``W`` is presented to rename in cycle
 ``W + 2`` at the earliest.
 
@@ -1112,6 +1134,8 @@ eight lanes of one micro-op each. Windows of eight micro-ops back to back
 with rename always ready therefore reach 1.0 window a cycle and 1.0 micro-op
 a lane a cycle, the specification's throughput goals. A window of more than
 eight micro-ops costs one cycle, a mispredict one or two, and a fill five.
+With ``LANES`` below 8, a window of more than ``LANES`` macro-ops costs one
+cycle for its second crack pass, and its mispredict none.
 
 14.4 Estimates
 --------------
@@ -1121,10 +1145,11 @@ The following figures are estimates until the run that replaces them.
 =============================  ===============  ==============================
 Figure                         Estimate         Replaced by
 =============================  ===============  ==============================
-Instances                      85,000           71,795 placed cells and 24
-                                                macros ("Run 10: scan
-                                                chains by clock tree and the
-                                                hold-repair cells")
+Instances                      85,000           73,255 placed cells and 24
+                                                macros ("Run 27: clean
+                                                sign-off of the restored
+                                                outline and the two-pass
+                                                mend")
 Cell area with scan            14,000 um2       First synthesis
 Outline                        195 x 253 um     First synthesis, frozen at
                                                 RTL freeze
