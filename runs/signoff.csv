@@ -3,20 +3,20 @@ macro_op_cache,bench_cycles,1891
 macro_op_cache,bench_hit_window_rate,1
 macro_op_cache,bench_max_hit_latency,6
 macro_op_cache,bench_uop_rate_per_lane,1
-macro_op_cache,cell_area_um2,12314.6
-macro_op_cache,core_area_um2,43808.8
-macro_op_cache,core_aspect,1.30038
-macro_op_cache,die_area_um2,45651.4
+macro_op_cache,cell_area_um2,12371.2
+macro_op_cache,core_area_um2,43518.8
+macro_op_cache,core_aspect,1.30018
+macro_op_cache,die_area_um2,45355.4
 macro_op_cache,excepted_endpoints,212
 macro_op_cache,exceptions,14
-macro_op_cache,hold_slack_ns,0.00514
+macro_op_cache,hold_slack_ns,0.005866
 macro_op_cache,max_delays_ns,0.909
 macro_op_cache,period_ns,0.909
-macro_op_cache,power_mw,128.618
-macro_op_cache,setup_slack_ns,0.026139
+macro_op_cache,power_mw,129.213
+macro_op_cache,setup_slack_ns,0.021104
 macro_op_cache,synth_cells,57667
 macro_op_cache,timed_endpoints,75238
-macro_op_cache,wire_length_um,1.12711e+06
+macro_op_cache,wire_length_um,1.12953e+06
 macro_op_cache-eco,bench_cycles,1891
 macro_op_cache-eco,bench_hit_window_rate,1
 macro_op_cache-eco,bench_max_hit_latency,6
