@@ -384,7 +384,9 @@ found when its ``make signoff`` was repeated on a clean checkout of 4960183
 on a machine of the documented kind. G2 was found by run 20, the second
 clean run of release 2.0's layout, G3 by the sign-off's slack check on
 a trial of run 21, G4 by the project's abstract check in run 22, the
-third clean run, and G5 by the die area among run 25's figures.
+third clean run, and G5 by the die area among run 25's figures. G6 was
+found by working windows of five to eight macro-ops through the dispatch
+control at ``LANES`` = 4, a value that the block is not built with.
 
 .. list-table::
    :header-rows: 1
@@ -406,7 +408,8 @@ third clean run, and G5 by the die area among run 25's figures.
        peak of the machine's memory in use.
      - ``make signoff`` prints its peak: 27.2 GB in run 25, release 2.0's
        first clean run to reach the sign-off command, of which 26.5 to
-       27.2 GB was its own
+       27.2 GB was its own; 28.9 GB in run 27, with two CI runs and a
+       rebuild of release 1.2's ECO beside it
    * - G2
      - Run 20, a clean run of trial h, read clock pins of up to 98.4 ps at
        the typical corner against the 60 ps limit: spare flops piled onto
@@ -419,7 +422,7 @@ third clean run, and G5 by the die area among run 25's figures.
        corner moves to a nearby net of its gating domain arriving within
        10 ps; ``make clock-slew`` reports every clock input at the
        typical corner.
-     - Runs 20 and 21 (``make clock-slew``); run 25, the sign-off's clocks check and goals (54.5 ps)
+     - Runs 20 and 21 (``make clock-slew``); runs 25 and 27, the sign-off's clocks check and goals (54.5 and 33.6 ps)
    * - G3
      - The sign-off's slack check on run 21's trial o read setup +10.9 ps
        against the +15 ps goal, on port paths into registers behind clock
@@ -430,7 +433,7 @@ third clean run, and G5 by the die area among run 25's figures.
      - A clock buffer before each clock gate whose port registers come
        more than 30 ps early on the placement estimate; the ECO stage
        takes delay cells off paths short of setup where hold allows.
-     - Run 21, trials p to u, the sign-off's slack check on trials o, t and u (+10.9, +11.4 and +16.9 ps); run 25 (+26.1 ps, port registers within 29.2 ps of the mean)
+     - Run 21, trials p to u, the sign-off's slack check on trials o, t and u (+10.9, +11.4 and +16.9 ps); run 25 (+26.1 ps, port registers within 29.2 ps of the mean); run 27 (+21.1 ps, within 41.4 ps of the mean, against 45.45 ps allowed)
    * - G4
      - Run 22's clean build failed the abstract check at the fast corner:
        the Liberty view read the hold of ``l2fill_in_data[12]`` 4.9 ps
@@ -446,7 +449,7 @@ third clean run, and G5 by the die area among run 25's figures.
        beyond 10 um, and the nets between ports and their buffers are
        ``dont_touch``.
      - ``make check-abstract``: runs 22 (fail) and 24 (trial w, largest
-       residual 1.0 ps), and the clean run 25
+       residual 1.0 ps), and the clean runs 25 and 27
    * - G5
      - Run 25's figures gave a die of 187.866 x 243.000 um, where the
        re-spin keeps release 1.1's 187.272 x 242.190 um: the floorplan
@@ -459,7 +462,22 @@ third clean run, and G5 by the die area among run 25's figures.
        (``CORE_SIZE``), and the floorplan check fails on any die but the
        frozen outline.
      - ``make check-floorplan`` and its failing case of a grown die (run
-       26, trial x); the clean run of the restored outline is to come
+       26, trial x); run 27, the clean sign-off of the restored outline
+       (die 187.272 x 242.190 um)
+   * - G6
+     - With ``LANES`` = 4, a window of five macro-ops, each cracking, hit
+       with the fill-cleared mask: cracked in two passes (cycles 5 and 6),
+       loaded with the predicted selects, then a mismatch cycle and a
+       replay in cycles 8 and 9. Hit latency 9, against the bound of eight
+       cycles. Every value of ``LANES`` below 8 had the fault for windows
+       of more than ``LANES`` macro-ops and more than eight micro-ops.
+     - High
+     - The second crack pass makes the crossbar selects from the actual
+       mask, which stands in the stage-5 register, and no replay follows.
+       At ``LANES`` = 8 the netlist is unchanged.
+     - Bench run ``crack_passes`` (in the sign-off's bench at 8 lanes);
+       ``make bench-lanes`` at 4 to 7 lanes and its failing case
+       ``make bench-lanes-fail``, both in run 27 and in CI
    * - F1
      - Spares add about 1,000 open outputs and about 100 constant
        registers, which the sign-off's structure check and the
@@ -468,7 +486,7 @@ third clean run, and G5 by the die area among run 25's figures.
      - The flow's equivalence step leaves the spare cells out of its copy
        of the netlist. The sign-off's structure, equivalence and RTL checks
        run on a layout with spares before the release run.
-     - Run 18 (structure on trial g); run 22, equivalence with release 1.2 with the spares deleted; run 25, the sign-off's structure, equivalence and RTL checks and the equivalence with release 1.2
+     - Run 18 (structure on trial g); run 22, equivalence with release 1.2 with the spares deleted; runs 25 and 27, the sign-off's structure, equivalence and RTL checks and the equivalence with release 1.2
    * - F2
      - The design specification allowed four flops outside the chains. The
        spare flops add about 100 more, and skipping them by name would let
@@ -561,7 +579,7 @@ third clean run, and G5 by the die area among run 25's figures.
      - The tree stage lists each removed buffer, the flow's setup repair
        after the tree sees the change, and the sign-off's setup and port
        skew judge it.
-     - Run 18; run 21, the sign-off's slack check; run 25, its slack and clocks checks
+     - Run 18; run 21, the sign-off's slack check; runs 25 and 27, its slack and clocks checks
    * - F14
      - The slew check covered gate pins only, at an unstated corner, before
        the SRAM clocks were hung.
@@ -569,7 +587,7 @@ third clean run, and G5 by the die area among run 25's figures.
      - The finish stage reports the slowest gate pin at SS on extracted
        wires, and the sign-off's clock slew (typical corner, every clock
        pin) is a goal of at most 60 ps.
-     - Runs 20 and 21 (``make clock-slew``); run 25, the sign-off's clocks check and goals
+     - Runs 20 and 21 (``make clock-slew``); runs 25 and 27, the sign-off's clocks check and goals
    * - F15
      - A spare flop used by a fix becomes a functional flop outside every
        chain, and ``SDFHx1`` has only an inverted output.
@@ -594,6 +612,8 @@ third clean run, and G5 by the die area among run 25's figures.
        run 15's clean build of b620a24, and its record says so.
      - Run 23 rebuilt release 1.2's ECO netlist; the proof against run
        22's netlist is in "Run 22: third clean run of release 2.0's
-       layout, stopped by its views", and against run 25's in "Run 25:
-       clean sign-off of release 2.0". No release run yet
+       layout, stopped by its views", against run 25's in "Run 25:
+       clean sign-off of release 2.0", and against run 27's (release 1.2's
+       ECO netlist rebuilt again) in "Run 27: clean sign-off of the
+       restored outline and the two-pass mend"
 

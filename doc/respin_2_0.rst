@@ -254,11 +254,11 @@ pins, trial w").
 - The tree's leaves aim at 50 ps of slew at the slow corner in place of
   the builder's default, which took 93 buffers out of the tree and brought
   the power under release 1.2's figure (trial h).
-- The tree of the merged design has 5 to 10 single-fanout buffers ahead of
-  clock gates, not 11, depending on the trial. Since run 21 the stage
+- The tree of the merged design has 5 to 31 single-fanout buffers ahead of
+  clock gates, not 11, depending on the placement. Since run 21 the stage
   keeps a buffer where the gate would see more slew on the buffer's input
   net than the leaves aim at, and lists each one; on release 2.0's layout
-  it removed 1 and kept 4 (run 24).
+  it removed 28 and kept 3 (runs 26 and 27).
 - The ECO stage aims setup at +20 ps in the flow, since the sign-off
   counted the port budgets from a reference register up to 8 ps later than
   the flow's (run 21, trial u).
@@ -270,5 +270,9 @@ pins, trial w").
   their basis in the flow's settings (trial g).
 - The proof against release 1.2 reads release 1.2's ECO netlist as rebuilt
   from b620a24 by that commit's own ECO targets at 8 threads (run 23),
-  since run 15's build folder no longer exists; run 23 gave run 14's ECO
-  database again (routed ECO DEF md5 6df4af43).
+  since run 15's build folder no longer exists; runs 23 and 27 gave run
+  14's ECO database again (routed ECO DEF md5 6df4af43).
+- The floorplan takes release 1.1's core from the flow's settings
+  (``CORE_SIZE``), since sizing it by utilization from the merged netlist
+  grew the die, and the floorplan check holds the die to the frozen
+  outline (run 26; finding G5). Run 27 signed off that layout.
