@@ -15,12 +15,11 @@ processor. The function of each port is given in "Macro-op cache: interface
 specification", and the design behind it in "Macro-op cache: design
 specification".
 
-These notes describe release 2.0 as it stands: not yet released. Its
-candidate, commit 7171505, was signed off by run 25 (``make signoff`` on a
-clean checkout), but its die had grown to 187.866 x 243.000 um with the
-merged netlist; the head of the repository restores release 1.1's outline
-of section 1.1 and is not yet signed off ("Run 26: release 1.1's outline
-restored, trial x"). The released block is still 1.2. Release 2.0's
+These notes describe release 2.0 as it stands. Commit 1bce8d3, with
+release 1.1's outline of section 1.1, was signed off by run 27 (``make
+signoff`` on a clean checkout; "Run 27: clean sign-off of the restored
+outline and the two-pass mend"), and its release run passed on the same
+build ("Macro-op cache: release 2.0"). Release 2.0's
 function is release 1.2's: a debug read of array 3 returns the crack mask
 of a set and way, now from the RTL (section 11). Its layout keeps release
 1.1's outline, pins and pin order, macro places, grid, scan chains
@@ -28,10 +27,8 @@ reordered along the clock tree and port budgets, and adds spare cells for
 metal-only fixes (section 12); the clock tree, the placement of the
 standard cells, the input buffers and the hold repair are new.
 
-The measured figures of sections 2.3, 3, 6 and 7 are those of run 25
-("Run 25: clean sign-off of release 2.0"), the signed-off candidate,
-unless a section names another run; the restored outline's own figures
-take their place once it is signed off. The outline, pins, port budgets
+The measured figures of sections 2.3, 3, 6 and 7 are those of run 27,
+unless a section names another run. The outline, pins, port budgets
 and grid are those of release 1.0, and their figures come from run 6, the
 sign-off run on release 1.0's layout ("Macro-op cache: layout runs").
 Figures that rest on the SRAM models are estimates (section 9), and
@@ -201,7 +198,7 @@ buffer at its pin. The 24 inputs that the block does not read
 (``ahb_hsize``, ``ahb_haddr[1:0]``, ``ahb_htrans[0]`` and
 ``ahb_hwdata[31:14]``) have no load.
 
-The input capacitance that the slow Liberty view of run 25 gives each
+The input capacitance that the slow Liberty view of run 27 gives each
 group is as follows. The ``fill_mop`` inputs enter along the west edge in
 front of the data arrays and carry a wire of 37 to 52 um to their first
 buffer; every other data input has its first cell within 10 um of its pin
@@ -212,17 +209,17 @@ delay that the routed net gives it.
 ====================================  ===================
 Inputs                                Largest capacitance
 ====================================  ===================
-``fill_mop``                          16.1 fF
-``clk``                               11.7 fF
-``hclk``                              7.5 fF
-``rename_ready``                      5.1 fF
-``scan_en``, ``scan_in``              4.5 fF
-``flush_*``                           3.7 fF
-``l2fill_in_*``                       3.0 fF
-``fill_*`` other than ``fill_mop``    2.4 fF
-``ahb_*``                             1.7 fF
-``fetch_*``                           1.5 fF
-``rst_n``                             1.2 fF
+``fill_mop``                          18.5 fF
+``clk``                               11.3 fF
+``hclk``                              8.6 fF
+``fill_*`` other than ``fill_mop``    3.1 fF
+``rename_ready``                      2.7 fF
+``ahb_*``                             1.6 fF
+``flush_*``                           1.5 fF
+``scan_en``, ``scan_in``              1.4 fF
+``fetch_*``                           1.3 fF
+``l2fill_in_*``                       1.2 fF
+``rst_n``                             0.8 fF
 ====================================  ===================
 
 3 Clocks
@@ -265,22 +262,22 @@ tree. The ``hclk`` tree is a small one in the south-east.
 The core balances its tree against the block's insertion delay. The
 arrivals below are the sign-off's own, in the functional mode with
 extracted parasitics: the mean over the registers, midway between the
-early and the late arrival with the 5% derates, for run 25 and for release
+early and the late arrival with the 5% derates, for run 27 and for release
 1.1 (run 11).
 
 =========  ======  ==============  ==============
-Clock      Corner  Mean, run 25    Mean, run 11
+Clock      Corner  Mean, run 27    Mean, run 11
 =========  ======  ==============  ==============
-core_clk   SS      384.5 ps        400.7 ps
-core_clk   TT      272.9 ps        not given
-core_clk   FF      209.9 ps        219.8 ps
-ahb_clk    SS      87.8 ps         120.0 ps
-ahb_clk    TT      61.0 ps         not given
-ahb_clk    FF      46.6 ps         63.1 ps
+core_clk   SS      449.1 ps        400.7 ps
+core_clk   TT      318.7 ps        not given
+core_clk   FF      244.5 ps        219.8 ps
+ahb_clk    SS      92.0 ps         120.0 ps
+ahb_clk    TT      63.9 ps         not given
+ahb_clk    FF      48.7 ps         63.1 ps
 =========  ======  ==============  ==============
 
 The spread of the ``clk`` registers' arrivals (the sign-off's clock skew)
-is 110.3 ps in run 25; the registers on port paths stay within 29.2 ps of
+is 197.0 ps in run 27; the registers on port paths stay within 41.4 ps of
 the mean (section 3.2). The SRAM macros hang on the same tree, each behind
 a clock buffer of its own, and are not among these sinks. Their arrivals
 rest on the SRAMs' clock pin models and are estimates (section 9).
@@ -289,8 +286,8 @@ The port budgets of section 2 count from a reference register at the mean
 (``at_mean_arrival`` in the SDC), which the sign-off picks at each corner.
 So that they hold in the core, the core's clock must reach ``clk`` earlier
 than the core's registers at the block's ports by the register mean of the
-table, 385 ps at SS and 210 ps at FF in run 25, and ``hclk`` earlier by 88
-ps and 47 ps. The Liberty views carry the same insertion delay in their
+table, 449 ps at SS and 245 ps at FF in run 27, and ``hclk`` earlier by 92
+ps and 49 ps. The Liberty views carry the same insertion delay in their
 arcs (section 7.1), and the hand-off SDCs name the reference register
 (section 7).
 
@@ -298,24 +295,26 @@ arcs (section 7.1), and the hand-off SDCs name the reference register
 -----------------
 
 The port budgets need only the registers on port paths to stay close to
-the mean, and the sign-off's clock check gives these figures of run 25
+the mean, and the sign-off's clock check gives these figures of run 27
 (release 1.1's of run 11 in parentheses).
 
 ==========================  ==============  ==============  ==============  ==========
 Figure                      SS              TT              FF              Limit
 ==========================  ==============  ==============  ==============  ==========
-``clk`` port registers,     29.2 (29.5) ps  17.9 (18.4) ps  11.9 (14.5) ps  45.5 ps
+``clk`` port registers,     41.4 (29.5) ps  26.7 (18.4) ps  19.3 (14.5) ps  45.5 ps
 most from the mean
-``hclk`` port registers,    1.9 (0.5) ps    1.5 (0.6) ps    1.3 (0.8) ps    125 ps
+``hclk`` port registers,    2.5 (0.5) ps    1.9 (0.6) ps    1.7 (0.8) ps    125 ps
 most from the mean
-Clock-pin slew, largest                     54.5 (30.7) ps                  60 ps
+Clock-pin slew, largest                     33.6 (30.7) ps                  60 ps
 ==========================  ==============  ==============  ==============  ==========
 
-The ``clk`` figure covers 3,050 port registers and the ``hclk`` figure 75.
-Their limits are 5% of each clock's period. The largest clock-pin slew is
-at ``u_xing_core.payload_q[11]``; on trial x of run 26 the flow's own
-report reads 59.8 ps at a clock gate of the queue, the closest that any
-release 2.0 layout came to the limit.
+The ``clk`` figure covers 3,049 port registers and the ``hclk`` figure 75.
+Their limits are 5% of each clock's period. The ``clk`` port register
+farthest from the mean is ``u_xing_core.response_q[9]``, 4 ps inside the
+limit at SS. The sign-off's largest clock-pin slew is at a queue register;
+on the same layout the flow's own report reads 59.8 ps at a clock gate of
+the queue (run 26), the closest that any release 2.0 layout came to the
+limit.
 
 4 Resets
 ========
@@ -363,9 +362,10 @@ Time                Event
 ==================  ==========================================================
 
 ``fetch_ready`` thus rises about 80 ``clk`` cycles after ``rst_n``. Until
-then ``fetch_ready``, ``fill_ready`` and ``rename_valid`` are low, the flush
-ports are ignored and the pass-through drops its beats. AHB writes are
-accepted meanwhile and debug reads get an ERROR response. The testbench
+then ``fetch_ready``, ``fill_ready`` and ``rename_valid`` are low. The flush
+ports are ignored while the core is in reset; a ``flush_invalidate`` during
+the reset walk restarts it. The pass-through drops its beats while the core
+is in reset. AHB writes are accepted meanwhile and debug reads get an ERROR response. The testbench
 checks each core reset of its runs against a window: ``fetch_ready`` must
 stay low for the first 64 ``clk`` cycles after ``rst_n`` rises and, with
 ``rename_ready`` high, must be high within 130. The exact count at the
@@ -481,8 +481,8 @@ the default arrays break the deck's cut spacing.
 ---------------
 
 The static drop is at most 3% of 0.70 V, 21 mV, on each net, counted from
-the block's straps. Runs 6, 11 and 25 take each strap at 0.70 V (or 0 V)
-over its whole length; run 25 finds the drops below, within 0.1 mV of run
+the block's straps. Runs 6, 11 and 27 take each strap at 0.70 V (or 0 V)
+over its whole length; run 27 finds the drops below, within 0.1 mV of run
 11's.
 
 =======  ==========  =========  ===================================
@@ -499,21 +499,21 @@ activity of the testbench's workload run. That run has no cell delays, so
 glitch power is left out.
 
 =====================================================  ==========  ==========  ==========
-Power                                                  Run 6       Run 11      Run 25
+Power                                                  Run 6       Run 11      Run 27
 =====================================================  ==========  ==========  ==========
-Clock network                                          8.1 mW      8.2 mW      7.1 mW
+Clock network                                          8.1 mW      8.2 mW      7.5 mW
 Registers                                              9.7 mW      10.0 mW     10.1 mW
-Other standard cells                                   14.7 mW     14.2 mW     14.1 mW
-SRAM macros, from their Liberty views and the assumed  97.4 mW     97.3 mW     97.4 mW
+Other standard cells                                   14.7 mW     14.2 mW     14.2 mW
+SRAM macros, from their Liberty views and the assumed  97.4 mW     97.3 mW     97.3 mW
 2.0 mW a data macro and 0.4 mW a tag or metadata macro
-Total                                                  129.9 mW    129.7 mW    128.6 mW
+Total                                                  129.9 mW    129.7 mW    129.2 mW
 =====================================================  ==========  ==========  ==========
 
 Run 11 is release 1.1, whose scan chains follow the clock tree and whose
 hold repair added 3,566 cells in place of 17,453. The hold cells take
 0.30 mW of the other standard cells (0.91 mW in run 6), and the longer
-scan links add 0.24 mW to the registers. Run 25 is release 2.0's
-candidate, with 2,033 hold cells, the 1,001 spares and the tree's leaves
+scan links add 0.24 mW to the registers. Run 27 is release 2.0's
+layout, with 2,325 hold cells, the 1,001 spares and the tree's leaves
 aimed at 50 ps of slew.
 
 The worst drop of each net lies at the SRAM macros of the north strip, and
@@ -528,9 +528,8 @@ with the core's actual feed is not yet measured.
 ``make views`` builds every view of the routed block into one folder,
 ``build/views``. The views of release 2.0 come from the base layout's
 routed database, ``build/layout/7_finish.odb``, as ``make signoff`` builds
-it, the database that the sign-off command judges; run 25 built them and
-passed every check below on them, and the manifest is in "Macro-op cache:
-release 2.0". The views of release 1.2 came from its ECO database. A functional
+it, the database that the sign-off command judges; run 27 built them and
+passed every check below on them, and the manifest is in its record. The views of release 1.2 came from its ECO database. A functional
 ECO's views come from its own database, built by ``make eco-views`` into
 ``build/eco/views`` with the same files and checks, as release 1.2's were.
 ``make views`` checks the GDS and LEF for shapes on M8, M9, V7 and V8, and
@@ -586,14 +585,14 @@ Each SDC names the register that its port delays count from, the one
 nearest the mean clock arrival at SS and FF on the routed netlist in
 OpenSTA. In ``shift`` mode OpenSTA passes only the falling edge of ``clk``
 through a clock gate that ``scan_en`` holds open, so the ``clk`` reference
-of that mode is an ungated register. The pins are as follows in release 2.0 (run 25).
+of that mode is a clock pin that no clock gate drives. The pins are as follows in release 2.0 (run 27).
 
 =======  ========  ================================================================================
 Mode     Clock     Reference pin
 =======  ========  ================================================================================
-func     core_clk  ``u_uop_dispatch.u_queue.g_slot[7].slot_uop[21]$_DFF_P_/CLK``
-shift    core_clk  ``u_uop_dispatch.u_control.bank_row[16]$_SDFF_PP0_/CLK``
-both     ahb_clk   ``u_xing_fabric.predictor_pending_q$_SDFFE_PP0P_/CLK``
+func     core_clk  ``u_window_lookup.packer.gen_position[5].mop_q[2]$_DFF_P_/CLK``
+shift    core_clk  ``u_window_lookup.gen_way[3].data_array.memory/clk``
+both     ahb_clk   ``u_ahb_regs.debug_address_q[7]$_SDFFE_PP0P_/CLK``
 =======  ========  ================================================================================
 
 The pins differ from release to release, since each is the register
@@ -642,8 +641,9 @@ to within 2 ps, or the check fails.
 
 After these parts no group differed by more than 1.3 ps at either corner
 in the build of run 7, and the check passed again, within 2 ps, on release
-1.1 in run 11; the sizes in the table are run 7's. On release 2.0 (run 25)
-the largest residual was 1.0 ps. Run 22 had failed the check by 4.9 ps,
+1.1 in run 11; the sizes in the table are run 7's. On release 2.0 the
+largest residual was 1.0 ps in run 25 and 1.7 ps on run 27's layout (run
+26). Run 22 had failed the check by 4.9 ps,
 where the first cells of about 100 fill-bus inputs stood up to 82 um from
 their pins: the view lumps a port's net into its pin capacitance, and the
 core's driving cell sees more delay on a lumped load than on the routed
@@ -778,6 +778,14 @@ shape, and the top cell places each of them eight times. The sign-off's LVS
 and DRC took them as black boxes with their LEF pins. Before tape-out the
 real SRAMs must replace these cells.
 
+The hit pipeline reads a held window's tag, metadata and data words from
+the macro outputs after the hold (design specification, section 2.2). The
+replacement macros must therefore read in one cycle, write the whole word,
+and keep the read word at their outputs across clock edges with chip enable
+low. The kit's own ``fakeram7_64x21`` model does neither of the last two, so
+the simulations use the project's models (design specification, section
+1.1).
+
 ============================  =========  ================  ===================
 Cell                          Instances  Size              Wrapper
 ============================  =========  ================  ===================
@@ -815,8 +823,8 @@ macros. The sign-off marks the same figures as estimates.
 10 Open items
 =============
 
-Run 25, ``make signoff`` from a clean checkout of commit 7171505 (release
-2.0's candidate), ended with the verdict SIGNOFF PASS macro_op_cache: 28 passed and wrote the
+Run 27, ``make signoff`` from a clean checkout of commit 1bce8d3, ended
+with the verdict SIGNOFF PASS macro_op_cache: 28 passed and wrote the
 sign-off's run record. The open items and known weaknesses of the block
 are as follows.
 
@@ -827,35 +835,29 @@ are as follows.
    * - Item
      - Figure
      - Source
-   * - Release run
-     - Release 2.0's release run (``signoff run ... --release``) has not
-       yet run; until it passes, 2.0 is signed off but not released, and
-       release 1.2 stays the released block
-     - Run 25
    * - SRAM layout
      - The 24 SRAM macros are empty cells in the GDS (section 9)
-     - Run 25 GDS
+     - Run 27 GDS
    * - SRAM models
      - Timing, clock arrival, power and drop at the macros are estimates.
-       The worst setup slack, +26.1 ps at SS, runs from ``flush_thread``
-       into ``lookup.skid_valid_q``; the worst into a macro, +32.2 ps,
-       ends at the address of the tag macro of way 7
-     - Run 25, slack
+       The worst setup slack, +21.1 ps at SS, runs from ``rename_ready``
+       into a queue slot register
+     - Run 27, slack
    * - Hold margin
-     - +5.1 ps at FF in both modes, against the goal of +5 ps, at the write
-       data of the data macro of way 7, whose fakeram view asks 50 ps of
-       hold. The SRAM clocks arrive over a wider spread than in release
-       1.1 (384 to 571 ps at SS on the placement estimate)
-     - Run 25, slack; run 24
+     - +5.9 ps at FF in both modes, against the goal of +5 ps, from
+       ``fetch_vaddr[9]`` into the address of the metadata macro of way 2,
+       whose fakeram view asks 50 ps of hold
+     - Run 27, slack
    * - Hold-repair cells
-     - 2,033 against the target of 2,600: 113 at scan inputs, 1,496 at
-       data inputs, 304 at SRAM inputs, 120 at other logic
-     - Run 25, ``make check-hold-cells``
+     - 2,325 against the target of 2,600: 103 at scan inputs, 1,891 at
+       data inputs, 233 at SRAM inputs, 98 at other logic. The cell area
+       without spares, 12,279.7 um2, is 26 um2 under its target
+     - Run 27, ``make check-hold-cells``
    * - Supply feed
      - The 1.63% drop assumes straps held at 0.70 V over their length. Fed
        at their ends only they would drop about 240 mV (section 6.1). The
        drop with the core's feed is not yet measured
-     - Runs 6 and 25, ir, and estimate
+     - Runs 6 and 27, ir, and estimate
    * - M6 strap share
      - 14.0% against the limit of 15%, 35 tracks of margin
      - Run 6 floorplan
@@ -864,11 +866,11 @@ are as follows.
        cells stand 37 to 52 um from their pins, in front of the data
        arrays, which a lumped pin capacitance models least exactly; their
        residual in the abstract check stayed within 1 ps
-     - Hand-off views; run 25, abstract
+     - Hand-off views; run 27, abstract
    * - DRC coverage
-     - The deck ran on 95 of the die's 475 windows. 70,320 markers
+     - The deck ran on 95 of the die's 475 windows. 71,021 markers
        in 13 rules that stock blocks also break were not judged
-     - Run 25, drc
+     - Run 27, drc
    * - Reset to ``fetch_ready``
      - About 80 ``clk`` cycles by the design specification. The testbench
        checks a window of 64 to 130 cycles, and the exact count is not yet
@@ -884,16 +886,26 @@ are as follows.
        pointer) changes only ``rename_uop`` in slots presented with
        ``rename_valid`` low, which the interface specification leaves
        unspecified
-     - Run 25, mutants
+     - Run 27, mutants
    * - Metal-only ECO
      - No metal-only ECO has been made on the spares yet; the ECO stages
        of ``flow/eco`` import new cells (section 12)
      - Not exercised
+   * - Port skew margin
+     - The ``clk`` port register farthest from the mean stands 41.4 ps
+       from it at SS, 4 ps inside the limit of 45.5 ps (section 3.2)
+     - Run 27, clocks
+   * - Lanes below 8
+     - Built at ``LANES`` 4 to 7, the block meets the hit latency of eight
+       cycles, but the workload run misses its throughput bars of one
+       window and eight micro-ops a cycle, as interface section 4.4 states
+       for windows of more than ``LANES`` macro-ops. The block is built
+       with 8 lanes
+     - ``make bench-lanes``; run 27
    * - Test time
-     - ``make ci`` passes, but took 2,416 s on a clean clone of commit
-       0569aee with an empty HOME and nothing else running, over the 30
-       minutes that it must stay under (release 1.2: 1,157 s); the early
-       sign-off on the placed DEF took 11 minutes of it
+     - ``make ci`` passed in 1,851 s on a clean clone of commit 1bce8d3
+       with an empty HOME, 51 s over the 30 minutes, with run 27's
+       sign-off command beside it; not measured on an idle machine
      - CI run on this machine
 
 11 Crack mask read of array 3
@@ -910,8 +922,8 @@ In release 2.0 the read is part of the RTL and the testbench. Releases 1.0
 and 1.1 returned 0 for array 3. Release 1.2 added the read as a functional
 ECO on release 1.1's routed database ("Macro-op cache: functional ECO for
 the crack mask debug read"), which added 339 cells, removed 145 and moved
-no start cell. Release 2.0's final netlist (run 25) is proved equal to
-release 1.2's ECO netlist as rebuilt from its commit (run 23), in
+no start cell. Release 2.0's final netlist (run 27) is proved equal to
+release 1.2's ECO netlist as rebuilt from its commit, in
 functional mode with ``scan_en`` held at 0 and the spare cells left out.
 The sign-off figures of the ECO were as follows.
 
@@ -933,7 +945,7 @@ design specification", section 15). Each cluster holds two ``NAND2xp5``,
 two ``NOR2xp33``, two ``INVx1``, one ``BUFx2``, one ``AOI21xp5``, one
 ``AO22x1`` and one ``SDFHx1``, all RVT, and a ``TIELOx1`` that holds every
 input of the cluster low. Every point of the standard-cell area lies within
-15 um of a cluster centre (14.62 um at most in run 25), and ``make
+15 um of a cluster centre (14.65 um at most in run 27), and ``make
 check-spares`` holds the routed DEF to it. The spares take 91.5 um2 and are
 counted in the placed cells, never in the hold-repair cells. The picture
 ``runs/spares.png`` shows their places.
@@ -944,15 +956,14 @@ the south-west) and ``KIND`` is ``nand2``, ``nor2``, ``inv``, ``buf``,
 ``aoi21``, ``ao22``, ``flop`` or ``tie``. The spare flops' clock pins are
 on a tree of their own, fed from the net of the ``clk`` tree's root buffer
 (``core_clock_root_spares`` and the buffers named after its net), so every
-spare flop is clocked by ``clk`` behind no clock gate. The same small
-tree also feeds five clock pins that the tree stage moved off slow
-branches of the register tree in release 2.0: the clock gates
-``u_passthrough.u_gate_a``, ``u_passthrough.u_gate_b``,
-``u_uop_dispatch.u_crossbar.u_gate`` and ``u_xing_core.u_response_gate``,
-and the clock buffer of one SRAM (run 25's tree stage). A fix that uses one
-times it against its new neighbours with its own arrival, which the tree
-does not balance with the registers'. A metal-only fix proceeds as
-follows.
+spare flop is clocked by ``clk`` behind no clock gate. In run 27 that
+tree feeds the 91 spare flops alone; the tree stage may also hang a clock
+pin there that it moves off a slow branch of the register tree, as it did
+with four clock gates and an SRAM clock buffer in run 25, but on run 27's
+layout it moved one clock gate, to another leaf net of the register tree.
+A fix that uses a spare flop times it against its new neighbours with its
+own arrival, which the tree does not balance with the registers'. A
+metal-only fix proceeds as follows.
 
 1. The fix is written as a patch to the RTL and proved on a copy, as for a
    functional ECO, and the gates it needs are mapped onto spare kinds near
