@@ -49,7 +49,7 @@ abstract check and the floorplan check. CI on a clean clone of commit
 0569aee rebuilt the same routed DEF (md5 cd0ddf9e) and passed every step
 that it runs, in 2,416 s with nothing else running on the machine, over
 the 30 minutes that CI must stay under; its early sign-off on the placed
-DEF took 11 minutes of it. The picture ``runs/layout_2_0_outline.png`` is
+DEF took 11 minutes of it. The picture ``runs/layout_2_0.png`` is
 drawn from this DEF. The sign-off command ran its slack and power checks
 on the same build (``signoff run signoff/macro_op_cache.toml --only
 slack,power -j 8``); its other checks did not run.

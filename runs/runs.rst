@@ -51,6 +51,7 @@ Run   Commit    Stage    WNS (ps)   TNS (ps)   Hold (ps)   Overflow   DRC   Area
 24    7171505   finish   +22.5      0          +6.0        0          0     12,479       24_input_pin_buffers.rst
 25    7171505   finish   +22.5      0          +6.0        0          0     12,479       25_clean_signoff_2_0.rst
 26    672eaa1   finish   +21.1      0          +6.2        0          0     12,535       26_outline_restored.rst
+27    1bce8d3   finish   +21.1      0          +6.2        0          0     12,535       27_clean_signoff_lanes.rst
 ====  ========  =======  =========  =========  ==========  =========  ====  ===========  ============================
 
 Run 1 ran the flow scripts by hand on the netlist of commit 91cba89, before
@@ -131,3 +132,11 @@ Run 26 is trial x, built in a trial folder from synthesis with the
 content of commit 672eaa1: the floorplan takes release 1.1's core again,
 after run 25's figures showed that the merged netlist had grown the die
 ("Run 26: release 1.1's outline restored, trial x").
+Run 27 is ``make signoff THREADS=8 SIGNOFF_JOBS=12 SIGNOFF_FLAGS=--record``
+on a clean checkout of commit 1bce8d3, which holds the second crack pass's
+mend for ``LANES`` below 8 with an unchanged netlist at 8 lanes; it
+rebuilt trial x exactly (routed DEF md5 cd0ddf9e) and gave SIGNOFF PASS
+("Run 27: clean sign-off of the restored outline and the two-pass mend").
+Run 28 is ``signoff run signoff/macro_op_cache.toml --release`` on run
+27's build with its record: SIGNOFF PASS, 29 passed, which released 2.0 as
+commit 1bce8d3.
